@@ -91,6 +91,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "byte offset of the register address: registers are 32-bit words and word aligned, so the register port takes csr_addr[15:2] and ignores the two low bits, as doc/interface.rst states"
+
 # Asynchronous inputs and the register-port crossing
 [[crossing]]
 scheme = "reset"
@@ -100,17 +105,17 @@ reason = "asynchronous reset inputs, each into a two-flop plain synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_port.cross_req_q", "u_csr_regs.cross_ack_q", "u_csr_regs.cross_busy_q"]
+from = ["u_csr_port.cross_req", "u_csr_regs.cross_ack", "u_csr_regs.cross_busy"]
 reason = "register-port request (reg_clk to core_clk), and its acknowledge and busy levels back, each into a two-flop msec_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port.cross_write_q*", "u_csr_port.cross_addr_q*", "u_csr_port.cross_wdata_q*"]
+from = ["u_csr_port.cross_write", "u_csr_port.cross_addr*", "u_csr_port.cross_wdata*"]
 reason = "request payload, loaded on the edge that raises the request and held until the next request; the core side loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_regs.cross_rdata_q*"]
+from = ["u_csr_regs.cross_rdata*"]
 reason = "read data, held from before the acknowledge rises until the next request; the reg_clk side loads it only on the synchronized acknowledge"
 
 # Coverage exclusions

@@ -82,6 +82,51 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 61 "[llength $edge_registers] ingress registers held at the west edge"
 
+# Ingress bus registers
+# One register per bus bit drives all eight channels. Its net spans the
+# spine wherever the driver stands, so the placer pulled the registers to
+# their inputs at the west end (x = 20 to 55 um), and the bus then took 600
+# ps to the east channels (-100 ps at sign-off, run 07). They are held in
+# rows around the spine's centre, 430 um from the farthest channel pins at
+# either end, through global placement, and freed again for legalization.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_width [expr {20 * [$block getDbUnitsPerMicron]}]
+set centre_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $centre_x - $half_width && [$box xMax] >= $centre_x + $half_width} {
+    lappend centre_rows [$box yMin]
+  }
+}
+set centre_rows [lsort -integer -unique $centre_rows]
+set middle_y [expr {([lindex $centre_rows 0] + [lindex $centre_rows end]) / 2}]
+set centre_rows [lsort -integer -command [list apply {{middle a b} {
+  expr {abs($a - $middle) - abs($b - $middle)}
+}} $middle_y] $centre_rows]
+set bus_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress_dist.in_*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend bus_registers $inst
+  }
+}
+set row_index 0
+set x [expr {$centre_x - $half_width}]
+foreach inst [lsort -dictionary $bus_registers] {
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $centre_x + $half_width} {
+    incr row_index
+    set x [expr {$centre_x - $half_width}]
+  }
+  if {$row_index >= [llength $centre_rows]} {
+    utl::error FLW 62 "the spine's centre rows hold too few of [llength $bus_registers] bus registers"
+  }
+  $inst setLocation $x [lindex $centre_rows $row_index]
+  $inst setPlacementStatus FIRM
+  lappend edge_registers $inst
+  set x [expr {$x + $width}]
+}
+utl::info FLW 63 "[llength $bus_registers] ingress bus registers held in [expr {$row_index + 1}] rows at the spine's centre"
+
 # Global placement
 # The spine holds few cells for its area; a density of 0.6 keeps each unit's
 # cells together near the pins that it serves.
@@ -92,18 +137,22 @@ foreach inst $edge_registers {
 }
 
 # Scan chains
-# Chain c runs from scan_in[c] through channel c's four chains, as the RTL
-# connects them, then through the top's core_clk flops nearest channel c to
-# scan_out[c]: the spine's flops are cut into four columns, and each column
-# into a north half for channels 0 to 3 and a south half for channels 4 to 7.
-# Chain 8 takes every reg_clk flop.
+# Chain c runs from scan_in[c] through one top flop beside channel c's scan
+# input, channel c's four chains, as the RTL connects them, and the top's
+# other core_clk flops nearest channel c to scan_out[c]: the spine's flops
+# are cut into four columns, and each column into a north half for channels
+# 0 to 3 and a south half for channels 4 to 7. Chain 8 takes every reg_clk
+# flop.
 set sync_first_stage *stage1_q*
 set scan_chains {}
+set scan_entries {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_chains [list "u_channel_$chain/scan_out\[3\]" "scan_out\[$chain\]" core_clk [expr {$chain % 4}] [expr {$chain / 4}]]
+  lappend scan_entries [list "scan_in\[$chain\]" "u_channel_$chain/scan_in\[0\]" "u_channel_$chain/scan_out\[3\]"]
 }
 lappend scan_chains [list "scan_in\[8\]" "scan_out\[8\]" reg_clk 0 0]
 source $flow/scan_stitch.tcl
+source [file join [file dirname [info script]] scan_entry.tcl]
 write_db $build/4_global_place.odb
 
 # Checks of the placed netlist

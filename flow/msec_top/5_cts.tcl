@@ -118,88 +118,13 @@ set root_buffer [[lindex [[$block findNet core_clk] getITerms] 0] getInst]
 set root_net [[$root_buffer findITerm Y] getNet]
 utl::info FLW 86 "root buffer [$root_buffer getName] drives [$root_net getName]"
 
-# Legal tree
-# The tree builder puts long-wire buffers on the pin's net into the centre
-# gap, which has no rows; in a trial, legalizing them after the repair moved
-# the register mean by 23 ps. Every step below measures a legal tree.
-detailed_placement
-
-# Clock slew
-# signoff allows 60 ps at TT. Routing added 7% to the channel's worst clock
-# slew, so every tree pin is held to 50 ps at TT here. The drivers of slower
-# pins become BUFx24. A net that still has a slow load then drives only
-# repeaters, one for each group of its loads no wider than 40 um, halfway
-# from the driver, so that all its loads gain the same stage. Each pass
-# finds every slow net before it inserts any. The first buffer's input is
-# left alone, because the port's driving cell sets its slew.
-estimate_parasitics -placement
-set root_pin [get_pins [$root_buffer getName]/A]
-foreach pin [slow_clock_pins tt 50 $root_pin] {
-  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {$driver_pin ne "" && [string match BUF* [get_property [get_cells -of_objects $driver_pin] ref_name]]} {
-    replace_cell [get_cells -of_objects $driver_pin] BUFx24_ASAP7_75t_L
-  }
-}
-estimate_parasitics -placement
-set group_width [expr {40 * [$block getDbUnitsPerMicron]}]
-set repeaters 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set slow_nets {}
-  foreach pin [slow_clock_pins tt 50 $root_pin] {
-    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-  }
-  foreach net [dict keys $slow_nets] {
-    set driver_pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    if {$driver_pin eq ""} {
-      continue
-    }
-    lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x0 y0
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      lappend loads [list $x $y $pin]
-    }
-    set groups {}
-    set group {}
-    foreach load [lsort -integer -index 0 $loads] {
-      if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $group_width} {
-        lappend groups $group
-        set group {}
-      }
-      lappend group $load
-    }
-    lappend groups $group
-    foreach group $groups {
-      set x1 [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-      set y1 [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 2}] \
-        -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
-        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
-      incr repeaters
-    }
-  }
-  estimate_parasitics -placement
-}
-utl::info FLW 87 "$repeaters clock repeaters, [llength [slow_clock_pins tt 50 $root_pin]] tree pins still over 50 ps at TT"
-
-# Tree levelling
-# The repeaters and the leaf moves leave some branches late: in a trial the
-# clock gates' registers came out 110 ps behind the free ones. The tree
-# below the root buffer is levelled bottom up, with a stage of 24 ps at SS,
-# and a second pass on the new latencies takes up what the estimate missed.
-detailed_placement
-estimate_parasitics -placement
-set ::clock_level_stages 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set latencies {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    dict set latencies $pin [dict get $corners ss]
-  }
-  lassign [level_clock_subtree [get_pins [$root_buffer getName]/A] $latencies 24e-12] sum count stages
-  utl::info FLW 88 "levelling pass $pass: $stages stages over $count registers"
-  detailed_placement
-  estimate_parasitics -placement
-}
+# The register clock's pin is beside core_clk's. The tree builder put its
+# root among its registers, and the port's net to it had 108 ps of slew at
+# TT in a trial, so it gets a root buffer at the spine's south edge too.
+set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net reg_clk \
+  -location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {$spine_bottom + 6}]] \
+  -buffer_name reg_clock_root_buffer -net_name reg_clk_root
 
 # Channel branches
 # One trunk of BUFx16f for each column of channels, a repeater every 80 um
@@ -231,13 +156,97 @@ dict for {column_x pins} $columns {
 }
 utl::info FLW 81 "[dict size $columns] channel clock trunks, $repeaters repeaters"
 
+# Legal tree
+# The tree builder puts long-wire buffers on the pin's net into the centre
+# gap, which has no rows; in a trial, legalizing them after the repair moved
+# the register mean by 23 ps. Every step below measures a legal tree.
+detailed_placement
+
+# Clock slew
+# signoff allows 60 ps at TT. In a trial held to 50 ps at TT here, long
+# nets came out of routing up to 79 ps, so every tree pin is held to 45 ps.
+# The drivers of slower pins become BUFx24. A net that still has a slow load
+# then drives only repeaters, one for each group of its loads no wider than
+# 40 um and no more than 16 strong, halfway from the driver, so that all its
+# loads gain the same stage. Each pass finds every slow net before it
+# inserts any. The roots' inputs are left alone, because the ports' driving
+# cell sets their slew, and so is the root buffer's net, where the register
+# tree's delay goes in below.
+estimate_parasitics -placement
+set root_pin [get_pins [$root_buffer getName]/A]
+foreach pin [slow_clock_pins tt 45 $root_pin] {
+  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver_pin ne "" && [string match BUF* [get_property [get_cells -of_objects $driver_pin] ref_name]]} {
+    replace_cell [get_cells -of_objects $driver_pin] BUFx24_ASAP7_75t_L
+  }
+}
+estimate_parasitics -placement
+set group_width [expr {40 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set slow_nets {}
+  foreach pin [slow_clock_pins tt 45 $root_pin] {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  foreach net [dict keys $slow_nets] {
+    set driver_pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {$driver_pin eq "" || $net eq [$root_net getName]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x0 y0
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list $x $y $pin]
+    }
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index 0 $loads] {
+      if {[llength $group] && ([lindex $load 0] - [lindex $group 0 0] > $group_width || [llength $group] >= 16)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x1 [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y1 [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+      incr repeaters
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 87 "$repeaters clock repeaters, [llength [slow_clock_pins tt 45 $root_pin]] tree pins still over 45 ps at TT"
+
+# Tree levelling
+# The repeaters and the leaf moves leave some branches late: in a trial the
+# clock gates' registers came out 110 ps behind the free ones. The tree
+# below the root buffer is levelled bottom up, with a stage of 24 ps at SS,
+# and a second pass on the new latencies takes up what the estimate missed.
+detailed_placement
+estimate_parasitics -placement
+set ::clock_level_stages 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set latencies $pin [dict get $corners ss]
+  }
+  lassign [level_clock_subtree [get_pins [$root_buffer getName]/A] $latencies 24e-12] sum count stages
+  utl::info FLW 88 "levelling pass $pass: $stages stages over $count registers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Register tree delay and channel pin padding
 # Each channel's registers must see the clock when the top's registers do,
 # so its pin leads the top's register mean by the channel's insertion delay.
 # The register tree is held back by BUFx12 stages at the root until the
-# latest channel pin meets that at SS; then channels that lead by more than
-# half a stage (about 25 ps at SS) get BUFx4 stages at their pins. A second
-# pass after legalization takes up what it moved.
+# latest channel pin meets that at SS, and the earlier channels are padded.
+# A second pass after legalization takes up what it moved.
 detailed_placement
 estimate_parasitics -placement
 set delays 0
@@ -259,26 +268,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     incr delays
     estimate_parasitics -placement
   }
-  foreach pin $channel_pins {
-    set channel [get_full_name [get_cells -of_objects $pin]]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set inside [expr {[microns $y] < $spine_middle ? $spine_bottom + 5 : $spine_top - 5.3}]
-    set stage_delay 25e-12
-    set error [lindex [dict get [channel_clock_offsets $insertion] $channel ss] 1]
-    while {$error < -$stage_delay / 2} {
-      if {$padding >= 80} {
-        utl::error FLW 89 "$channel still leads by [picoseconds [expr {-$error}]] ps after $padding padding stages"
-      }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-        -location [list [microns $x] $inside] \
-        -buffer_name channel_clock_padding_$padding -net_name channel_clock_padding_net_$padding
-      incr padding
-      estimate_parasitics -placement
-      set previous $error
-      set error [lindex [dict get [channel_clock_offsets $insertion] $channel ss] 1]
-      set stage_delay [expr {$error - $previous}]
-    }
-  }
+  incr padding [pad_channel_clocks $insertion -placement]
   detailed_placement
   estimate_parasitics -placement
 }

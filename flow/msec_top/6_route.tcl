@@ -46,13 +46,29 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Channel clock pins on global-route parasitics
+# The clock tree stage aligns the channels on estimated wires. In a trial
+# the two east channels then led by 18 ps at global route and 19 ps once
+# extracted, so channels that lead by more than half a stage here get
+# padding in the incremental route below.
+set early_channels 0
+dict for {channel scenes} [channel_clock_offsets $insertion] {
+  if {[lindex [dict get $scenes ss] 1] < -12.5e-12} {
+    incr early_channels
+  }
+}
+
 # Incremental repair on global-route parasitics
-# Only when the routes moved a path under zero, with the margins and the
-# scan_en and HB cell settings of the clock tree stage.
+# Only when the routes moved a path under zero or a channel's clock, with
+# the margins and the scan_en and HB cell settings of the clock tree stage.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $early_channels} {
   global_route -start_incremental
+  # The placer is set up first: insert_buffer legalizes its cell in this
+  # mode and stopped with SIGFPE in dpl::Opendp::pointOffMacro without it.
+  detailed_placement
+  utl::info FLW 95 "[pad_channel_clocks $insertion -global_routing] padding stages at $early_channels early channel pins"
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]

@@ -9,15 +9,17 @@ import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 build = os.environ["BUILD"]
-channel_views = os.environ["CHANNEL_VIEWS"]
-channel_gds = os.environ["CHANNEL_GDS"]
+channel_views = os.path.abspath(os.environ["CHANNEL_VIEWS"])
+channel_gds = os.path.abspath(os.environ["CHANNEL_GDS"])
 design = "msec_top"
 channel = "msec_channel"
 
 # Technology and layer map
 # As for the channel, the LEF paths of the platform's .lyt are replaced by
 # absolute ones, or every via would be dropped with only a warning. The
-# channel's abstract gives the DEF reader the channel's outline and pins.
+# channel's abstract gives the DEF reader the channel's outline and pins; its
+# path is made absolute too, since the reader looks for a relative one in the
+# DEF's folder and otherwise draws an empty stand-in.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options

@@ -7,6 +7,9 @@ TOP_BACKEND = $(KIT) flow/report_common.tcl flow/msec_top/backend.tcl $(TOP_SDC)
   $(CHANNEL_FINAL_VIEWS)/msec_channel.lef $(CHANNEL_FINAL_VIEWS)/msec_channel_ss.lib \
   $(CHANNEL_FINAL_VIEWS)/msec_channel_tt.lib $(CHANNEL_FINAL_VIEWS)/msec_channel_ff.lib
 
+# Detailed routing is most of the top's run: 3 h 22 min on 8 threads (run 07)
+TOP_ROUTE_THREADS ?= 12
+
 .PHONY: cts-top route-top gds-top final-top
 
 cts-top: place-top views-final-channel
@@ -20,7 +23,7 @@ route-top: cts-top
 	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_route.log \
 	  $(TOP_BACKEND) flow/msec_top/6_route.tcl $(TOP)/5_cts.odb -- \
 	  env BUILD=$(TOP) DATABASE=$(TOP)/5_cts.odb SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) \
-	  THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
+	  THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
 	@cat $(TOP)/reports/6_route_timing.txt
 
 gds-top: route-top gds-channel

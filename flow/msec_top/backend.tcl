@@ -123,7 +123,8 @@ proc check_channel_abstract {lef_file} {
 # The channel's timing view gives the clock pin a minimum and a maximum
 # clock tree path, the earliest and latest register. Their midpoint stands
 # for the channel's mean register latency, which its port budgets count
-# from; on the routed trial it was within 6 ps of the measured mean.
+# from; on the routed channel it came out 5 ps above the measured mean at
+# every corner.
 proc channel_insertion {views} {
   set found {}
   foreach scene [sta::scenes] {
@@ -184,6 +185,37 @@ proc channel_clock_offsets {insertion} {
     }
   }
   return $found
+}
+
+# Channel pin padding
+# A channel whose pin leads the top's register mean by more than half a
+# stage at SS gets BUFx4 stages at its pin, each measured as it goes in
+# (about 25 ps), inside the spine's rows 5 um from the pin. Returns the
+# number of stages.
+proc pad_channel_clocks {insertion parasitics} {
+  set stages 0
+  foreach pin [get_pins u_channel_*/core_clk] {
+    set channel [get_full_name [get_cells -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set inside [expr {[microns $y] + ([$inst getOrient] eq "MX" ? 5 : -5.3)}]
+    set stage_delay 25e-12
+    set error [lindex [dict get [channel_clock_offsets $insertion] $channel ss] 1]
+    while {$error < -$stage_delay / 2} {
+      if {$stages >= 40} {
+        utl::error FLW 89 "$channel still leads by [picoseconds [expr {-$error}]] ps after $stages padding stages"
+      }
+      set name channel_clock_padding_[incr ::channel_padding_stages]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+        -location [list [microns $x] $inside] -buffer_name $name -net_name ${name}_net
+      incr stages
+      estimate_parasitics $parasitics
+      set previous $error
+      set error [lindex [dict get [channel_clock_offsets $insertion] $channel ss] 1]
+      set stage_delay [expr {$error - $previous}]
+    }
+  }
+  return $stages
 }
 
 # Input pins of the clock networks, from the ports through buffers and gates
