@@ -130,3 +130,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 30,387 after the clock tree
      - 
+   * - 09
+     - channel
+     - 01c3e38
+     - route, GDS, views, whole sign-off run (recorded)
+     - +10.9
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 99,130
+     - 12,927 cells, 30,547 die
