@@ -234,7 +234,9 @@ The top die holds the channels in two rows of four with gaps of at most
 10 um. The north row is placed R0 with its pins facing down and the south
 row MX with its pins facing up. The spine between the rows carries ingress
 logic at its west end, key expansion and the register port in the middle,
-and credit counters and the egress register at its east end. The register
+and credit counters and the egress register at its east end. The ingress
+bus registers, which drive all eight channels, stand at the spine's centre,
+so that no channel pin is more than about 430 um from them. The register
 port, clocks, resets and scan pins enter through the centre of the south
 edge. The core clock is rooted at the spine's centre, and the tree drives
 each channel's clock pin early by that channel's insertion delay, so that the
@@ -259,7 +261,10 @@ Every flop is a scan flop (SDFH, whose only output is QN, so chains invert).
 Chains are stitched by location after placement, four in each channel. At
 the top, channel c's four chains and the top's own ``core_clk`` flops of that
 region form chain c (0 to 7), and the ``reg_clk`` flops form chain 8. No chain
-ends on a synchronizer's first stage. Clock gates come from the RTL wrapper,
+ends on a synchronizer's first stage. Chain c enters through the top flop
+nearest channel c's scan input, so that ``scan_in[c]``, at the south edge's
+centre, has a full period to a top register in functional mode and the hop
+into the channel is short. Clock gates come from the RTL wrapper,
 with ``scan_en`` as their test enable.
 
 Margins for the kit update

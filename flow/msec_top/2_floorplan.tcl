@@ -156,6 +156,30 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $side_gap -halo_width_y $margin_y
 
+# Outer rows
+# The power grid stops at the halos as the rows do, and there it gave the
+# outermost ground rails no via: in run 07 each was fed from its ends only
+# and dropped 154 mV. The spine's first and last rows are removed with
+# their taps, so that its outer rails are power rails, which the grid
+# reaches.
+set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set row_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $row_bottom || [$box yMax] == $row_top} {
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[string match TAPCELL* [[$inst getMaster] getName]] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+utl::info FLW 53 "$removed_rows outer spine rows removed"
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
