@@ -122,14 +122,14 @@ WNS and TNS are setup, hold is the worst hold slack.
    * - 07
      - top
      - b6e41bc
-     - global route; detailed route stalled
-     - -112.3
-     - 
-     - +3.7
+     - route, GDS, whole sign-off run (not recorded)
+     - -100.0
+     - -1.3
+     - -15.1
      - 0
-     - 
-     - 30,387 after the clock tree
-     - 
+     - 1,190
+     - 31,276
+     - 4,643 cells, 297,950 die
    * - 09
      - channel
      - 01c3e38
