@@ -291,10 +291,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Electrical repair
-# The case analysis on scan_en is lifted meanwhile, or repair_design would
-# pass over its tree to every scan enable pin as a constant net.
+# Slew is repaired with 20% to spare: routing took 18 pins up to 377 ps
+# against 320 in run 07. The case analysis on scan_en is lifted meanwhile,
+# or repair_design would pass over its tree to every scan enable pin as a
+# constant net.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 

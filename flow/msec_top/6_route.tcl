@@ -70,7 +70,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $early_channels} {
   detailed_placement
   utl::info FLW 95 "[pad_channel_clocks $insertion -global_routing] padding stages at $early_channels early channel pins"
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 25 -verbose
   unset_case_analysis [get_ports scan_en]
