@@ -122,5 +122,6 @@ include tb/top_smoke/top_smoke.mk
 include tb/xcheck/xcheck.mk
 include eco/eco.mk
 include checks/scan_shift/scan_shift.mk
+include checks/scan_isolation/scan_isolation.mk
 include checks/signoff.mk
 include ci.mk
