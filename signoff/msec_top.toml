@@ -35,7 +35,7 @@ lib = { slow = "build/msec_channel/views_final/msec_channel_ss.lib", typical = "
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

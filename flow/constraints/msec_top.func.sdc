@@ -52,13 +52,15 @@ set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $csr_outputs
 # Scan data moves only in shift mode. Here scan_en is 0, so scan_in reaches
 # only scan inputs that the flops ignore, and scan_out follows a register
 # that nothing functional reads outside. The inputs are timed as any other,
-# into the top flop that heads each chain. Chains 0 to 7 are on core_clk,
-# chain 8 on reg_clk.
+# with 200 ps outside, into the top flop that heads each chain. Chains 0 to
+# 7 are on core_clk, chain 8 on reg_clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}[at_mean_arrival core_clk] 0 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 200 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_inputs
 set_output_delay {*}[at_mean_arrival core_clk] 0 $core_scan_outputs
-set_input_delay {*}[at_mean_arrival reg_clk] 0 [get_ports {scan_in[8]}]
+set_input_delay {*}[at_mean_arrival reg_clk] -max 200 [get_ports {scan_in[8]}]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}[at_mean_arrival reg_clk] 0 [get_ports {scan_out[8]}]
 # One-period bound on the scan outputs, which carry no functional data.
 set_max_delay 969.7 -ignore_clock_latency -to [get_ports scan_out*]
@@ -66,8 +68,11 @@ set_max_delay 969.7 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Reset inputs
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival reg_clk] 0 [get_ports reg_rst_n]
+# The resets' bound counts from the pin. Counted from the registers' mean
+# clock arrival, as a port budget is, it left the 147 um from the pins to the
+# synchronizers 250 ps at SS (-14.6 ps after repair in run 10).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers,
 # so their paths keep a bound of one core period.
 set_max_delay 969.7 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]

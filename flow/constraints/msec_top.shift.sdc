@@ -61,8 +61,11 @@ set_output_delay {*}[at_mean_arrival reg_clk] -max 4000 [get_ports {scan_out[8]}
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_out[8]}]
 
 # Reset inputs
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival reg_clk] 0 [get_ports reg_rst_n]
+# The resets' bound counts from the pin. Counted from the registers' mean
+# clock arrival, as a port budget is, it left the 147 um from the pins to the
+# synchronizers 250 ps at SS (-14.6 ps after repair in run 10).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers,
 # so their paths keep a bound of one core period.
 set_max_delay 969.7 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]

@@ -50,7 +50,7 @@ report_worst_slack -min -digits 1
 # The clock tree stage aligns the channels on estimated wires. In a trial
 # the two east channels then led by 18 ps at global route and 19 ps once
 # extracted, so channels that lead by more than half a stage here get
-# padding in the incremental route below.
+# padding in the repair below.
 set early_channels 0
 dict for {channel scenes} [channel_clock_offsets $insertion] {
   if {[lindex [dict get $scenes ss] 1] < -12.5e-12} {
@@ -58,15 +58,15 @@ dict for {channel scenes} [channel_clock_offsets $insertion] {
   }
 }
 
-# Incremental repair on global-route parasitics
+# Repair on global-route parasitics
 # Only when the routes moved a path under zero or a channel's clock, with
 # the margins and the scan_en and HB cell settings of the clock tree stage.
+# The nets are then routed again from scratch: the incremental router
+# stopped a trial on GRT-0229, an edge usage that had wrapped below zero
+# while repair_timing restored guides.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < 0 || $hold_slack < 0 || $early_channels} {
-  global_route -start_incremental
-  # The placer is set up first: insert_buffer legalizes its cell in this
-  # mode and stopped with SIGFPE in dpl::Opendp::pointOffMacro without it.
   detailed_placement
   utl::info FLW 95 "[pad_channel_clocks $insertion -global_routing] padding stages at $early_channels early channel pins"
   unset_case_analysis [get_ports scan_en]
@@ -79,7 +79,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $early_channels} {
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair.rpt -allow_congestion
+  global_route -congestion_report_file $build/reports/6_congestion_repair.rpt -allow_congestion
   set overflow [overflow_count $build/reports/6_congestion_repair.rpt]
   utl::info FLW 92 "global route overflow after repair: $overflow congested gcells"
   if {$overflow} {
