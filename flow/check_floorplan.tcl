@@ -222,8 +222,8 @@ if {$level eq "msec_top"} {
 
 # Scan chains
 # Each chain is traced back from its scan output through the flops' SI pins
-# and any repair or hold buffers, to its scan input or to a channel's last
-# chain.
+# and any repair or hold buffers, and through a channel from its scan output
+# k to its scan input k, to a scan input port.
 proc driver_of {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -271,6 +271,17 @@ foreach bterm [$block getBTerms] {
   set last 1
   while {$kind eq "pin"} {
     set inst [$object getInst]
+
+    # Through a channel, from its scan output k to its scan input k
+    if {[[$inst getMaster] getName] eq "msec_channel"} {
+      set pin_name [[$object getMTerm] getName]
+      if {![regexp {^scan_out\[(\d+)\]$} $pin_name -> index] || [dict exists $on_chain [$inst getName]/$index]} {
+        break
+      }
+      dict set on_chain [$inst getName]/$index 1
+      lassign [driver_of [[$inst findITerm "scan_in\[$index\]"] getNet]] kind object
+      continue
+    }
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       break
     }
