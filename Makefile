@@ -85,7 +85,7 @@ pdn-top: floorplan-top
 	  $(KIT) flow/msec_top/3_pdn.tcl $(TOP_SDC) $(TOP)/2_floorplan.odb $(CHANNEL_VIEWS) -- \
 	  env BUILD=$(TOP) SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_VIEW_DIR) $(OPENROAD) flow/msec_top/3_pdn.tcl
 
-TOP_PLACE_INPUTS := $(KIT) flow/msec_top/4_place.tcl flow/msec_top/scan_entry.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+TOP_PLACE_INPUTS := $(KIT) flow/msec_top/4_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
   flow/check_stage.tcl $(TOP_SDC) $(TOP)/3_pdn.odb $(CHANNEL_VIEWS)
 
 place-top: pdn-top

@@ -35,7 +35,7 @@ lib = { slow = "build/msec_channel/views_final/msec_channel_ss.lib", typical = "
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -102,6 +102,12 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into a two-flop plain synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, held by the tester while scan_en is 0; it moves only in shift mode, and checks/scan_isolation proves that no register reads it in this mode"
 
 [[crossing]]
 scheme = "synchroniser"

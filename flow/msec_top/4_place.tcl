@@ -137,22 +137,18 @@ foreach inst $edge_registers {
 }
 
 # Scan chains
-# Chain c runs from scan_in[c] through one top flop beside channel c's scan
-# input, channel c's four chains, as the RTL connects them, and the top's
-# other core_clk flops nearest channel c to scan_out[c]: the spine's flops
-# are cut into four columns, and each column into a north half for channels
-# 0 to 3 and a south half for channels 4 to 7. Chain 8 takes every reg_clk
-# flop.
+# Chain c runs from scan_in[c] through channel c's four chains, as the RTL
+# connects them, then through the top's core_clk flops nearest channel c to
+# scan_out[c]: the spine's flops are cut into four columns, and each column
+# into a north half for channels 0 to 3 and a south half for channels 4 to 7.
+# Chain 8 takes every reg_clk flop.
 set sync_first_stage *stage1_q*
 set scan_chains {}
-set scan_entries {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_chains [list "u_channel_$chain/scan_out\[3\]" "scan_out\[$chain\]" core_clk [expr {$chain % 4}] [expr {$chain / 4}]]
-  lappend scan_entries [list "scan_in\[$chain\]" "u_channel_$chain/scan_in\[0\]" "u_channel_$chain/scan_out\[3\]"]
 }
 lappend scan_chains [list "scan_in\[8\]" "scan_out\[8\]" reg_clk 0 0]
 source $flow/scan_stitch.tcl
-source [file join [file dirname [info script]] scan_entry.tcl]
 write_db $build/4_global_place.odb
 
 # Checks of the placed netlist
