@@ -261,10 +261,7 @@ Every flop is a scan flop (SDFH, whose only output is QN, so chains invert).
 Chains are stitched by location after placement, four in each channel. At
 the top, channel c's four chains and the top's own ``core_clk`` flops of that
 region form chain c (0 to 7), and the ``reg_clk`` flops form chain 8. No chain
-ends on a synchronizer's first stage. Chain c enters through the top flop
-nearest channel c's scan input, so that ``scan_in[c]``, at the south edge's
-centre, has a full period to a top register in functional mode and the hop
-into the channel is short. Clock gates come from the RTL wrapper,
+ends on a synchronizer's first stage. Clock gates come from the RTL wrapper,
 with ``scan_en`` as their test enable.
 
 Margins for the kit update
