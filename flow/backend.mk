@@ -38,3 +38,13 @@ views-final-channel: route-channel
 	done
 
 final-channel: gds-channel views-final-channel
+
+# ECO on the routed channel: port skew and scan-enable slew (run 09's misses).
+# Not yet in the hand-off: the GDS, views and sign-off still read 6_final.
+.PHONY: eco-channel
+eco-channel: route-channel
+	@$(STAGE) $(CHANNEL)/9_eco.odb $(CHANNEL)/logs/9_eco.log \
+	  $(CHANNEL_BACKEND) flow/msec_channel/9_eco.tcl $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.spef -- \
+	  env BUILD=$(CHANNEL) DATABASE=$(CHANNEL)/6_final.odb SPEF=$(CHANNEL)/6_final.spef SDC=$(CHANNEL_SDC) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/msec_channel/9_eco.tcl
+	@cat $(CHANNEL)/reports/9_eco_timing.txt
