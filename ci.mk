@@ -40,3 +40,8 @@ pictures: place-channel route-channel
 	klayout -zz -r flow/picture.py -rd boxes=$(CHANNEL)/picture_boxes.txt -rd out=doc/pictures/msec_channel_place.png
 	env DATABASE=$(CHANNEL)/6_final.odb OUT=$(CHANNEL)/picture_boxes_routed.txt $(OPENROAD) flow/picture_boxes.tcl
 	klayout -zz -r flow/picture.py -rd boxes=$(CHANNEL)/picture_boxes_routed.txt -rd out=doc/pictures/msec_channel_routed.png
+
+.PHONY: pictures-top
+pictures-top: route-top
+	env DATABASE=$(TOP)/6_final.odb OUT=$(TOP)/picture_boxes_routed.txt $(OPENROAD) flow/picture_boxes.tcl
+	klayout -zz -r flow/picture.py -rd boxes=$(TOP)/picture_boxes_routed.txt -rd out=doc/pictures/msec_top_routed.png

@@ -141,3 +141,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 99,130
      - 12,927 cells, 30,547 die
+   * - 10
+     - top
+     - accd83c
+     - route, GDS, whole sign-off run (recorded)
+     - -45.5
+     - -1.2
+     - -4.2
+     - 0
+     - 1,345
+     - 30,667
+     - 4,479 cells, 297,950 die
