@@ -128,3 +128,35 @@ then went through placement, the tree and global route there. Setup read
 are the register port and the paths into the channels (-43.7 ps) and the
 spine inputs (-33.8 ps). This trial is not a run of record, and its
 detailed route was not made.
+
+Flat timing
+===========
+
+``make flat-timing`` (checks/flat_timing.tcl, one sta session for each mode
+and corner, two at a time) on run 10's netlists and SPEF, with each of the
+eight channels' netlist and SPEF read by instance path. Its first pass read
+the functional SDC while it was being edited, and was rerun whole::
+
+    FAIL func  SS setup   -134.4 ps TNS  -11394.6 ps (345 failing)  hold     17.9 ps
+    PASS func  TT setup     86.4 ps TNS       0.0 ps (0 failing)  hold     13.9 ps
+    FAIL func  FF setup    154.2 ps TNS       0.0 ps (0 failing)  hold     -3.3 ps (2 failing)
+    PASS shift SS setup    641.0 ps TNS       0.0 ps (0 failing)  hold     19.2 ps
+    PASS shift TT setup    747.8 ps TNS       0.0 ps (0 failing)  hold     20.0 ps
+    FAIL shift FF setup    803.4 ps TNS       0.0 ps (0 failing)  hold     -3.3 ps (2 failing)
+
+The hold misses are the sign-off run's two key-expander inputs. The setup
+miss at SS is new, and large: the register port's write data and the round
+keys into the east channels' pin registers read -134.4 ps flat, where the
+sign-off run, with each channel as its Liberty view, read these paths at
+about -21 ps::
+
+    823.4  clock network delay (launch, u_csr_regs.cfg_wdata[21])
+   1753.4  data arrival at u_channel_3/cfg_wdata_q[21]/D
+    687.3  clock network delay (capture, inside channel 3)
+   -134.4  slack
+
+The launching register is 83 ps after the top's mean clock arrival and the
+capturing one 53 ps before it, and flat timing derates the channel's own
+tree, which the view's arcs carry underated. How much of the 113 ps each
+part explains was not worked out; until it is, the views are optimistic for
+paths into the channels' early pin registers.

@@ -77,7 +77,9 @@ registers and the register port's read mux) and hold (-3.3 ps), slew at 77
 pins, equiv and rtl (run 10's scan chains entered the channels through a
 top flop; reverted), IR drop (the spine's outer rails, fixed; the channels'
 VDD stacks, open), DRC on the grid's via stacks (changed, not yet run),
-flat timing (see runs/10), the top's ECO stage, the kit-update ECO, and the
+flat timing across the hierarchy (-134.4 ps at SS into the east channels'
+pin registers, 113 ps worse than the view-based sign-off; runs/10), the
+top's ECO stage, the kit-update ECO, and the
 setup margins that the plan asks for the kit update. Detailed routing of
 the top spends 20 to 35 minutes an iteration on a few tiles near the
 channel pins. The channel is about three times the requirements' estimate
