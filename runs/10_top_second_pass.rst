@@ -157,6 +157,6 @@ about -21 ps::
 
 The launching register is 83 ps after the top's mean clock arrival and the
 capturing one 53 ps before it, and flat timing derates the channel's own
-tree, which the view's arcs carry underated. How much of the 113 ps each
+tree, which the view's arcs carry without a derate. How much of the 113 ps each
 part explains was not worked out; until it is, the views are optimistic for
 paths into the channels' early pin registers.
