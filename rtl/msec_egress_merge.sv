@@ -78,25 +78,55 @@ module msec_egress_merge (
 
   assign out_grant = grant_q;
 
-  // AND-OR merge. The global port number is 6c plus the local port, formed
-  // per channel ahead of the OR.
+  // AND-OR merge, in the order that the channels stand along the spine.
+  // Channels c and c + 4 face each other across the spine, so each pair's
+  // two masked buses are ORed first, and the pairs then join west to east:
+  // the partial sums are kept as wires so that synthesis keeps this order
+  // and each bit crosses each stretch of the spine once. The global port
+  // number is 6c plus the local port, formed per channel ahead of the OR.
+  localparam int Pairs = 4;
+  (* keep *) logic [Pairs-1:0][127:0] pair_data;
+  (* keep *) logic [Pairs-1:0][5:0]   pair_port;
+  (* keep *) logic [Pairs-1:0]        pair_last;
+  (* keep *) logic [Pairs-1:0][3:0]   pair_bytes;
+  (* keep *) logic [Pairs-1:0][127:0] sum_data;
+  (* keep *) logic [Pairs-1:0][5:0]   sum_port;
+  (* keep *) logic [Pairs-1:0]        sum_last;
+  (* keep *) logic [Pairs-1:0][3:0]   sum_bytes;
   logic [127:0] merged_data;
   logic [5:0]   merged_port;
   logic         merged_last;
   logic [3:0]   merged_bytes;
 
   always_comb begin
-    merged_data = '0;
-    merged_port = '0;
-    merged_last = 1'b0;
-    merged_bytes = '0;
-    for (int c = 0; c < 8; c++) begin
-      merged_data |= data_q[c] & {128{valid_q[c]}};
-      merged_port |= (6'(6 * c) + 6'(port_q[c])) & {6{valid_q[c]}};
-      merged_last |= last_q[c] & valid_q[c];
-      merged_bytes |= bytes_q[c] & {4{valid_q[c]}};
+    for (int p = 0; p < Pairs; p++) begin
+      pair_data[p] = (data_q[p] & {128{valid_q[p]}})
+                   | (data_q[p + Pairs] & {128{valid_q[p + Pairs]}});
+      pair_port[p] = ((6'(6 * p) + 6'(port_q[p])) & {6{valid_q[p]}})
+                   | ((6'(6 * (p + Pairs)) + 6'(port_q[p + Pairs])) & {6{valid_q[p + Pairs]}});
+      pair_last[p] = (last_q[p] & valid_q[p]) | (last_q[p + Pairs] & valid_q[p + Pairs]);
+      pair_bytes[p] = (bytes_q[p] & {4{valid_q[p]}})
+                    | (bytes_q[p + Pairs] & {4{valid_q[p + Pairs]}});
     end
   end
+
+  always_comb begin
+    sum_data[0] = pair_data[0];
+    sum_port[0] = pair_port[0];
+    sum_last[0] = pair_last[0];
+    sum_bytes[0] = pair_bytes[0];
+    for (int p = 1; p < Pairs; p++) begin
+      sum_data[p] = sum_data[p - 1] | pair_data[p];
+      sum_port[p] = sum_port[p - 1] | pair_port[p];
+      sum_last[p] = sum_last[p - 1] | pair_last[p];
+      sum_bytes[p] = sum_bytes[p - 1] | pair_bytes[p];
+    end
+  end
+
+  assign merged_data = sum_data[Pairs - 1];
+  assign merged_port = sum_port[Pairs - 1];
+  assign merged_last = sum_last[Pairs - 1];
+  assign merged_bytes = sum_bytes[Pairs - 1];
 
   // East-edge register
   logic         egress_valid_q;
