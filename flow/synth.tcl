@@ -44,16 +44,49 @@ set units [tee -q -s result.string select -list-mod $level/c:* %M A:blackbox %d]
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
-synth -top $level -flatten -run :fine
 
-# Generic mapping without adder cells
+# Generic synthesis and mapping without adder cells
 # No extract_fa: FAx1 and HAxp5 are slow at SS, and the Kogge-Stone carry
 # map keeps the packet-number and counter adders short.
-synth -top $level -run fine:check -noabc \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# At the top, synth's steps run one by one so that every opt and wreduce
+# gets -keepdc. A flop's power-up value then stays unknown, so no flop is
+# merged with an equal one or cut to one bit of a register of copies, and
+# each RTL register keeps a flop of its own: the sign-off rtl check found no
+# partner for the reset synchronizer's merged copies (run 15). The channel,
+# signed off without it, keeps synth's own script.
+set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+if {$level eq "msec_top"} {
+  set keepdc -keepdc
+  yosys proc
+  check
+  flatten
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  fsm
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap
+  opt_clean
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  techmap -map +/techmap.v -map $carry_map
+  opt -fast -keepdc
+} else {
+  set keepdc {}
+  synth -top $level -flatten -run :fine
+  synth -top $level -run fine:check -noabc -extra-map $carry_map
+}
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge {*}$keepdc
 
 # Flops keep their RTL names
 splitnets
