@@ -247,26 +247,44 @@ places through global placement:
    * - Registers
      - Place
      - Reason
-   * - ingress edge registers
+   * - ingress edge registers, ``ing_ready`` and ``ing_pause``
      - held at the west pins
      - the pins drive them directly, with no logic in front
+   * - credit return registers
+     - held at the east pins
+     - left free, they stood up to 590 um from their pins (run 15)
    * - skid buffer entries, read and write selects, count, ``in_ready`` and
        ``in_pause`` copies, ingress bus registers
-     - held at the spine centre, in every other row of 40 um
+     - held in every other row of a 40 um block that ends 8 um west of
+       pair 1's round-key stage (x = 302 to 342 um)
      - the read select and the dispatch decision stay local, the edge
        registers reach the entries over one plain wire, the bus reaches
        every channel pin within about 430 um, and no pause hop from an east
-       channel to the west pins is longer than half the spine
+       channel to the west pins is longer than half the spine; at the
+       spine's centre the block stood beside the key expansion and the
+       register file, and the wires crossing both detoured (run 13)
    * - pair stage ``g_pair[p]``
      - held between channels p and p + 4, under their round-key and
        register pins
      - one register stage out and one back for both channels of a pair
+   * - egress pin registers (``out_*`` of each channel)
+     - held under the channel's ``out_*`` pins, in the rows nearest it
+     - left free, the placer pulled the west channels' registers east, and
+       353 egress nets crossed the spine's centre block (run 13)
    * - ``ing_ready``, ``ing_pause``, register port, key expansion, credit
-       counters, egress merge
+       counters, the merge itself and its east-edge registers
      - placed freely
      - the placer keeps them between their pins and their loads; egress
        registers held at the east pins put the whole 800 um from channel 4
        into the merge's cycle (run 07)
+
+The egress merge ORs the masked beats of each pair's two channels first
+and then the pairs from west to east. The partial sums are kept as wires,
+so synthesis cannot regroup them, and each bit of the merged beat runs east
+along the spine once: 139 wires cross the centre, where the tree that
+synthesis built in run 13 took 353 (pin registers and tree together). The
+function is unchanged (an equivalence proof against the previous merge is
+in runs/15).
 
 The skid buffer has four entries. ``ing_ready`` stays high only while the
 entries can take the beat in the edge register, the beat offered this

@@ -19,12 +19,15 @@ repair_tie_fanout -separation 1.0 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 1.0 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 global_connect
 
-# Ingress registers
+# Edge registers
 # Each ingress input register, and the ing_ready and ing_pause registers,
-# stand beside their west pins, held through global placement and freed
-# again for legalization. Left to the placer, ing_ready stood with the skid
-# buffer's count at the spine's centre, and its 445 um to the pin missed the
-# output budget by 11 ps after the tree (run 13). The egress output registers
+# stand beside their west pins, and the credit return registers beside their
+# east pins, held through global placement and freed again for
+# legalization. Left to the placer, ing_ready stood with the skid buffer's
+# count at the spine's centre, and its 445 um to the pin missed the output
+# budget by 11 ps after the tree (run 13), and the credit return registers
+# stood 300 to 590 um from their pins and missed the input budget by 18.5 ps
+# (run 15). The egress output registers
 # stay free: held at the east pins, they put the whole 800 um from channel 4
 # into the merge's cycle, which then missed by 112 ps after repair, while the
 # port budget takes the 300 um that the placer leaves them.
@@ -76,39 +79,53 @@ proc output_register {bterm} {
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set edge_x [expr {[$core xMin] + [$block getDbUnitsPerMicron]}]
-set row_ys {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= $edge_x && [$box xMax] >= $edge_x} {
-    lappend row_ys [$box yMin]
-  }
-}
 set edge_registers {}
-foreach bterm [$block getBTerms] {
-  if {![string match ing_* [$bterm getName]]} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set inst [input_register $bterm]
+foreach {pattern side} {ing_* west crd_* east} {
+  if {$side eq "west"} {
+    set edge_x [expr {[$core xMin] + [$block getDbUnitsPerMicron]}]
   } else {
-    set inst [output_register $bterm]
+    set edge_x [expr {[$core xMax] - [$block getDbUnitsPerMicron]}]
   }
-  if {$inst eq "" || $inst in $edge_registers} {
-    utl::error FLW 60 "no register of its own behind port [$bterm getName]"
+  set row_ys {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $edge_x && [$box xMax] >= $edge_x} {
+      lappend row_ys [$box yMin]
+    }
   }
-  set box [$bterm getBBox]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set row [lindex [lsort -integer -command [list apply {{pin_y a b} {
-    expr {abs($a - $pin_y) - abs($b - $pin_y)}
-  }} $pin_y] $row_ys] 0]
-  set fill [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
-  set row_fill($row) [expr {$fill + [[$inst getMaster] getWidth]}]
-  $inst setLocation [expr {$edge_x + $fill}] $row
-  $inst setPlacementStatus FIRM
-  lappend edge_registers $inst
+  array unset row_fill
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set inst [input_register $bterm]
+    } else {
+      set inst [output_register $bterm]
+    }
+    if {$inst eq "" || $inst in $edge_registers} {
+      utl::error FLW 60 "no register of its own behind port [$bterm getName]"
+    }
+    set box [$bterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [lindex [lsort -integer -command [list apply {{pin_y a b} {
+      expr {abs($a - $pin_y) - abs($b - $pin_y)}
+    }} $pin_y] $row_ys] 0]
+    set fill [expr {[info exists row_fill($row)] ? $row_fill($row) : 0}]
+    set width [[$inst getMaster] getWidth]
+    set row_fill($row) [expr {$fill + $width}]
+    if {$side eq "west"} {
+      $inst setLocation [expr {$edge_x + $fill}] $row
+    } else {
+      $inst setLocation [expr {$edge_x - $fill - $width}] $row
+    }
+    $inst setPlacementStatus FIRM
+    lappend edge_registers $inst
+    incr count
+  }
+  utl::info FLW 61 "$count $pattern registers held at the $side edge"
 }
-utl::info FLW 61 "[llength $edge_registers] ingress registers held at the west edge"
 
 # Spine registers held in place
 # Each group is laid out in the spine rows nearest the spine's middle, between
@@ -160,9 +177,12 @@ proc by_data_bit {insts} {
   return [lmap entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $entry 2}]
 }
 
-proc hold_in_rows {insts x0 x1 label {row_step 1}} {
+proc hold_in_rows {insts x0 x1 label {row_step 1} {row_order ""}} {
+  if {$row_order eq ""} {
+    set row_order $::row_ys
+  }
   set rows {}
-  foreach y $::row_ys {
+  foreach y $row_order {
     if {abs(round(double($y - $::middle_y) / $::row_height)) % $row_step == 0} {
       lappend rows $y
     }
@@ -202,12 +222,29 @@ proc hold_in_rows {insts x0 x1 label {row_step 1}} {
 }
 set held_registers $edge_registers
 
+# The x span of a channel's pins that match a pattern
+proc pin_span {channel pattern} {
+  set x0 ""
+  set x1 ""
+  foreach iterm [[[ord::get_db_block] findInst u_channel_$channel] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
+      set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
+    }
+  }
+  if {$x0 eq ""} {
+    utl::error FLW 65 "u_channel_$channel has no $pattern pins"
+  }
+  return [list $x0 $x1]
+}
+
 # Ingress bus and skid buffer
 # One register per bus bit drives all eight channels. Its net spans the
 # spine wherever the driver stands, so the placer pulled the registers to
 # their inputs at the west end (x = 20 to 55 um), and the bus then took 600
-# ps to the east channels (-100 ps at sign-off, run 07). They stand around
-# the spine's centre, 430 um from the farthest channel pins at either end.
+# ps to the east channels (-100 ps at sign-off, run 07). They stand
+# within 430 um of the farthest channel pins at either end.
 # The skid buffer's entries and their read select stand with them (its select
 # drove 128 bits across 420 um in run 10, -45.5 ps), so the only long wire
 # left is the plain hop from the west edge registers into the entries. Laid
@@ -216,10 +253,14 @@ set held_registers $edge_registers
 # bit's mux gathered its four entries from four places across the block.
 # They are laid out bit by bit instead, each bit's entries and bus register
 # side by side, in every other row.
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set half_width [expr {20 * $dbu}]
+# At the spine's centre the block stood beside the key expansion and the
+# register file, and global route found no room for the wires crossing both
+# (run 13). It ends 8 um west of pair 1's round-key stage instead, about
+# 300 um from the west pins and no farther from the last channel's bus pins
+# than before.
+set block_east [expr {[lindex [pin_span 1 rk_*] 0] - 8 * $dbu}]
 hold_in_rows [by_data_bit [spine_cells {^u_ingress_dist\.(in_|g_entry\[\d\]\.(entry_q|u_entry_gate)|read_select_q|write_select_q|count_q|ready_copy_q|pause_copy_q)}]] \
-  [expr {$centre_x - $half_width}] [expr {$centre_x + $half_width}] "ingress bus and skid buffer" 2
+  [expr {$block_east - 40 * $dbu}] $block_east "ingress bus and skid buffer" 2
 
 # Channel pair stages
 # Round-key and register writes reach each pair of facing channels through a
@@ -227,22 +268,58 @@ hold_in_rows [by_data_bit [spine_cells {^u_ingress_dist\.(in_|g_entry\[\d\]\.(en
 # stage stands under the pins that it serves, the round-key group under the
 # channels' rk_* pins and the register group under their cfg_* pins.
 for {set pair 0} {$pair < 4} {incr pair} {
-  set channel [$block findInst u_channel_$pair]
   foreach {group pins} {rk rk_* cfg cfg_*} {
-    set x0 ""
-    set x1 ""
-    foreach iterm [$channel getITerms] {
-      if {[string match $pins [[$iterm getMTerm] getName]]} {
-        set box [$iterm getBBox]
-        set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
-        set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
-      }
-    }
-    if {$x0 eq ""} {
-      utl::error FLW 65 "u_channel_$pair has no $pins pins"
-    }
+    lassign [pin_span $pair $pins] x0 x1
     hold_in_rows [spine_cells "^g_pair\\\[$pair\\\]\\.(${group}_|u_${group}_gate)"] $x0 $x1 "pair $pair $group"
   }
+}
+
+# Egress pin registers
+# Each channel's registered out_* bus (data, port, last, bytes and valid)
+# stands under the channel's out_* pins, in the spine rows nearest that
+# channel. Left free in run 13, the placer pulled the west channels' registers
+# towards the east edge, and 353 egress nets crossed the spine's centre where
+# one bus of 139 is needed. The merge ORs each facing pair and then the pairs
+# from west to east, so from these registers each bit runs east once.
+proc egress_registers {channel} {
+  set found {}
+  foreach iterm [[[ord::get_db_block] findInst u_channel_$channel] getITerms] {
+    if {![regexp {^out_(data|port|last|bytes|valid)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq [$iterm getInst]} {
+        continue
+      }
+      # valid_q's synchronous reset puts a gate ahead of it
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        set gated [lsearch -all -inline -not [lmap next [$output getITerms] {$next getInst}] $inst]
+        if {[llength $gated] != 1} {
+          continue
+        }
+        set inst [lindex $gated 0]
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found [list [[$iterm getBBox] xMin] $inst]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+set rows_north [lsort -integer -decreasing $row_ys]
+set rows_south [lsort -integer -increasing $row_ys]
+for {set channel 0} {$channel < 8} {incr channel} {
+  lassign [pin_span $channel out_*] x0 x1
+  # Found by their pins, since synthesis names some valid_q registers after
+  # equal partial sums
+  set registers [egress_registers $channel]
+  if {[llength $registers] != 137} {
+    utl::error FLW 67 "[llength $registers] egress registers found for channel $channel, 137 expected"
+  }
+  hold_in_rows $registers $x0 $x1 "channel $channel egress" 1 \
+    [expr {$channel < 4 ? $rows_north : $rows_south}]
 }
 
 # Global placement
