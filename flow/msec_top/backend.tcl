@@ -201,10 +201,12 @@ proc pad_channel_clocks {insertion parasitics} {
     set inside [expr {[microns $y] + ([$inst getOrient] eq "MX" ? 5 : -5.3)}]
     set stage_delay 25e-12
     set error [lindex [dict get [channel_clock_offsets $insertion] $channel ss] 1]
+    set channel_stages 0
     while {$error < -$stage_delay / 2} {
-      if {$stages >= 40} {
-        utl::error FLW 89 "$channel still leads by [picoseconds [expr {-$error}]] ps after $stages padding stages"
+      if {$channel_stages >= 12} {
+        utl::error FLW 89 "$channel still leads by [picoseconds [expr {-$error}]] ps after $channel_stages padding stages"
       }
+      incr channel_stages
       set name channel_clock_padding_[incr ::channel_padding_stages]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
         -location [list [microns $x] $inside] -buffer_name $name -net_name ${name}_net
