@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. kit.tcl]
 source [file join [file dirname [info script]] .. report_common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. route_repair.tcl]
 set build $::env(BUILD)
 
 add_scenes {FF TT}
@@ -12,67 +13,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set block [ord::get_db_block]
-
-# Vt swaps on routed paths
-# A swap between the LVT and RVT flavours of a cell keeps its size, pins and
-# wires, so it needs no new routing. The data path cells of every path under
-# `target` ps of setup take LVT where hold at their outputs keeps `keep` ps,
-# and those of every path under `target` ps of hold take RVT where setup
-# keeps `keep` ps. Flops, clock gates and the clock tree are left alone.
-# Returns the number of swaps.
-proc path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {^(SDFH|ICG|DFF|DHL|DLL)} [get_property $cell ref_name]]} {
-      continue
-    }
-    lappend cells $cell
-  }
-  return $cells
-}
-
-proc vt_swap {check target keep} {
-  lassign [dict get {max {_R _L min} min {_L _R max}} $check] from to other
-  set swaps 0
-  for {set round 0} {$round < 4} {incr round} {
-    set names {}
-    foreach path [find_timing_paths -path_delay $check -slack_max $target -group_path_count 2000 \
-                    -endpoint_path_count 1 -sort_by_slack] {
-      foreach cell [path_cells $path] {
-        dict set names [get_full_name $cell] 1
-      }
-    }
-    set changed 0
-    foreach name [dict keys $names] {
-      set cell [get_cells $name]
-      set master [get_property $cell ref_name]
-      if {![string match *$from $master]} {
-        continue
-      }
-      set swapped [string range $master 0 end-[string length $from]]$to
-      if {[get_lib_cells -quiet */$swapped] eq ""} {
-        continue
-      }
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      replace_cell $cell $swapped
-      if {[get_property $output slack_$other] < $keep} {
-        replace_cell $cell $master
-      } else {
-        incr swaps
-        incr changed
-      }
-    }
-    if {!$changed} {
-      break
-    }
-  }
-  return $swaps
-}
 
 # Extracted timing of the routed database
 # Detailed routing moved slack from the global-route estimate by up to 8 ps
@@ -91,100 +31,7 @@ set setup_swaps [vt_swap max 5 8]
 utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
 
 # Hold buffers
-# Each endpoint under 6 ps of hold at any scene, which leaves the 4 to 6 ps by
-# which flat timing reads hold inside a block worse, gets the smallest HB
-# cell at its pin that gives it 8 ps and keeps 5 ps of setup. Their nets are
-# routed again incrementally, with every other cell locked.
-proc slack_at {pin check} {
-  set slack 1e6
-  foreach scene [sta::scenes] {
-    foreach path [find_timing_paths -to $pin -path_delay $check -corner $scene] {
-      set slack [expr {min($slack, [get_property $path slack])}]
-    }
-  }
-  return $slack
-}
-set short {}
-foreach path [find_timing_paths -path_delay min -slack_max 6 -group_path_count 200 -endpoint_path_count 1] {
-  dict set short [get_full_name [get_property $path endpoint]] 1
-}
-set added {}
-set touched_nets {}
-set route_violations ""
-if {[dict size $short]} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-  set_global_routing_layer_adjustment M2-M6 0.25
-  global_route -start_incremental
-  set start_places {}
-  foreach inst [$block getInsts] {
-    dict set start_places [$inst getName] [$inst getLocation]
-  }
-  set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-  foreach endpoint [dict keys $short] {
-    set pin [get_pins $endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set touched_nets [[$iterm getNet] getName] 1
-    lassign [location $iterm] x y
-    insert_buffer -buffer_cell [lindex $hold_cells 0]_ASAP7_75t_R -load_pins $pin \
-      -location [list [microns $x] [microns $y]] -buffer_name hold_route_ -net_name hold_route_net_
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    dict set added [$buffer getName] 1
-    dict set touched_nets [[$iterm getNet] getName] 1
-    foreach cell $hold_cells {
-      if {$cell ne [lindex $hold_cells 0]} {
-        replace_cell [get_cells [$buffer getName]] ${cell}_ASAP7_75t_R
-      }
-      if {[slack_at $pin min] >= 8} {
-        break
-      }
-    }
-    set hold [slack_at $pin min]
-    set setup [slack_at $pin max]
-    utl::info FLW 71 "$endpoint: [$buffer getName], $cell, about [format %.1f $hold] ps of hold and [format %.1f $setup] ps of setup"
-    if {$hold < 6 || $setup < 5} {
-      utl::error FLW 72 "$endpoint has no hold cell that keeps 6 ps of hold and 5 ps of setup"
-    }
-  }
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  dict for {name start} $start_places {
-    if {[[$block findInst $name] getLocation] ne $start} {
-      utl::error FLW 73 "$name moved in the hold repair's legalization"
-    }
-  }
-
-  foreach name [dict keys $touched_nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  file delete $build/reports/6_final_congestion.rpt
-  global_route -end_incremental -congestion_report_file $build/reports/6_final_congestion.rpt -allow_congestion
-  if {[file exists $build/reports/6_final_congestion.rpt]} {
-    set stream [open $build/reports/6_final_congestion.rpt]
-    set congested [regexp -all -line {^violation type: .* congestion$} [read $stream]]
-    close $stream
-    if {$congested} {
-      utl::error FLW 74 "global route left $congested congested gcells after the hold repair"
-    }
-  }
-  detailed_route -output_drc $build/reports/6_final_drc.rpt -droute_end_iter 64 -verbose 1
-  set route_violations [drt::detailed_route_num_drvs]
-}
-utl::info FLW 75 "[dict size $added] hold buffers, [dict size $touched_nets] nets routed again"
-
+lassign [buffer_hold_endpoints $build M2-M6 M4-M6 0.25] hold_buffers rerouted route_violations
 
 # Antennas
 # The ASAP7 technology LEF carries no antenna rules, so the check passes by
@@ -256,7 +103,7 @@ if {$route_violations ne ""} {
   puts $stream "violations after repair   $route_violations"
 }
 puts $stream "Vt swaps for setup        $setup_swaps"
-puts $stream "hold buffers              [dict size $added]"
+puts $stream "hold buffers              $hold_buffers"
 puts $stream "antenna violations        $antennas"
 puts $stream "rows not filled           $unfilled"
 close $stream

@@ -1,4 +1,4 @@
-# msec_top routing, fill and the final database
+# msec_top global and detailed routing
 source [file join [file dirname [info script]] .. kit.tcl]
 source [file join [file dirname [info script]] .. report_common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -106,77 +106,15 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
 # Detailed route
 detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 set route_violations [drt::detailed_route_num_drvs]
-write_db $build/6_route.odb
-
-# Antennas
-# The ASAP7 technology LEF carries no antenna rules, so the check passes by
-# construction; it is run so that a later kit with rules is caught.
-check_antennas -report_file $build/reports/6_antennas.txt
-set antennas [ant::antenna_violation_count]
-
-# Cells and utilization, before fill
-set stream [open $build/reports/6_route_cells.txt w]
-report_utilization $stream
-report_cells $stream
-close $stream
-
-# Fill
-# Plain fillers only: decaps carry M1 shapes, which after routing can come
-# too close to the wires. Both Vt flavours in the design are offered.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# Every row filled
-# Rows stop at the channels' halos, so a row height holds several rows; the
-# cells standing on each height must add up to their total length.
-set block [ord::get_db_block]
-set row_length {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict incr row_length [$box yMin] [$box dx]
-}
-set cell_length {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict incr cell_length [$box yMin] [$box getDX]
-  }
-}
-set unfilled 0
-dict for {y length} $row_length {
-  if {![dict exists $cell_length $y] || [dict get $cell_length $y] != $length} {
-    incr unfilled
-  }
-}
-if {$unfilled} {
-  utl::error FLW 94 "$unfilled of [dict size $row_length] row heights are not filled"
-}
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-
-# Extracted timing
-# The database and DEF are written first, since extraction drops the
-# router's patches. One SPEF serves every scene, but each scene reads it
-# for itself.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build/6_final.spef
-}
-
-set stream [open $build/reports/6_route_timing.txt w]
-report_top_stage $stream "msec_top routed, functional mode, extracted parasitics" $insertion
+set stream [open $build/reports/6_route_counts.txt w]
 puts $stream "global route overflow     $overflow"
 puts $stream "detailed route violations $route_violations"
-puts $stream "antenna violations        $antennas"
-puts $stream "rows not filled           $unfilled"
 close $stream
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
-  > $build/reports/6_route_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
-  >> $build/reports/6_route_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_route_electrical.txt
+write_db $build/6_route.odb
+
+# Extraction for the final stage's repairs
+# It comes after the database is written, since extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef

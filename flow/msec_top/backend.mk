@@ -20,10 +20,14 @@ cts-top: place-top views-final-channel
 	@head -n 42 $(TOP)/reports/5_cts_timing.txt
 
 route-top: cts-top
-	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_route.log \
+	@$(STAGE) $(TOP)/6_route.odb $(TOP)/logs/6_route.log \
 	  $(TOP_BACKEND) flow/msec_top/6_route.tcl $(TOP)/5_cts.odb -- \
 	  env BUILD=$(TOP) DATABASE=$(TOP)/5_cts.odb SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) \
 	  THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
+	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
+	  $(TOP_BACKEND) flow/route_repair.tcl flow/msec_top/6_final.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
+	  env BUILD=$(TOP) DATABASE=$(TOP)/6_route.odb SPEF=$(TOP)/6_route.spef SDC=$(TOP_SDC) \
+	  CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_final.tcl
 	@cat $(TOP)/reports/6_route_timing.txt
 
 gds-top: route-top gds-channel

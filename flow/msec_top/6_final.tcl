@@ -1,0 +1,112 @@
+# msec_top repairs on the routed database, fill and the final database
+source [file join [file dirname [info script]] .. kit.tcl]
+source [file join [file dirname [info script]] .. report_common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. route_repair.tcl]
+set build $::env(BUILD)
+
+add_top_scenes {FF TT}
+read_db $::env(DATABASE)
+design_settings
+check_channel_abstract $::env(CHANNEL_VIEWS)/msec_channel.lef
+set insertion [channel_insertion $::env(CHANNEL_VIEWS)]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# Extracted timing of the routed database
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup by Vt swaps
+# Paths under 5 ps of setup take LVT cells where hold keeps 8 ps.
+set setup_swaps [vt_swap max 5 8]
+utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
+
+# Hold buffers
+# The views read hold into the channels 4.5 to 5 ps better than flat timing
+# (runs/11), so the same 6 ps floor as inside the channel applies.
+lassign [buffer_hold_endpoints $build M2-M7 M5-M7 0.25] hold_buffers rerouted repair_violations
+
+# Antennas
+# The ASAP7 technology LEF carries no antenna rules, so the check passes by
+# construction; it is run so that a later kit with rules is caught.
+check_antennas -report_file $build/reports/6_antennas.txt
+set antennas [ant::antenna_violation_count]
+
+# Cells and utilization, before fill
+set stream [open $build/reports/6_route_cells.txt w]
+report_utilization $stream
+report_cells $stream
+close $stream
+
+# Fill
+# Plain fillers only: decaps carry M1 shapes, which after routing can come
+# too close to the wires. Both Vt flavours in the design are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Every row filled
+# Rows stop at the channels' halos, so a row height holds several rows; the
+# cells standing on each height must add up to their total length.
+set block [ord::get_db_block]
+set row_length {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict incr row_length [$box yMin] [$box dx]
+}
+set cell_length {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict incr cell_length [$box yMin] [$box getDX]
+  }
+}
+set unfilled 0
+dict for {y length} $row_length {
+  if {![dict exists $cell_length $y] || [dict get $cell_length $y] != $length} {
+    incr unfilled
+  }
+}
+if {$unfilled} {
+  utl::error FLW 94 "$unfilled of [dict size $row_length] row heights are not filled"
+}
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Extracted timing
+# The database and DEF are written first, since extraction drops the
+# router's patches. One SPEF serves every scene, but each scene reads it
+# for itself.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build/6_final.spef
+}
+
+set stream [open $build/reports/6_route_timing.txt w]
+report_top_stage $stream "msec_top routed, functional mode, extracted parasitics" $insertion
+set counts [open $build/reports/6_route_counts.txt]
+puts -nonewline $stream [read $counts]
+close $counts
+if {$repair_violations ne ""} {
+  puts $stream "violations after repair   $repair_violations"
+}
+puts $stream "Vt swaps for setup        $setup_swaps"
+puts $stream "hold buffers              $hold_buffers"
+puts $stream "antenna violations        $antennas"
+puts $stream "rows not filled           $unfilled"
+close $stream
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
+  > $build/reports/6_route_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
+  >> $build/reports/6_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_route_electrical.txt
