@@ -162,3 +162,167 @@ proc buffer_hold_endpoints {build signal_layers clock_layers adjustment} {
   utl::info FLW 75 "[dict size $added] hold buffers, [dict size $touched_nets] nets routed again"
   return [list [dict size $added] [dict size $touched_nets] $route_violations]
 }
+
+# Setup repair on a routed database
+# repair_timing sizes and buffers the paths under `margin` ps. The wires are
+# set aside first, because on a routed block repair_timing switches to
+# detailed-route parasitics and then stops in the global router; the
+# extracted parasitics stay with every net that keeps its pins. New nets get
+# the placement estimate. Only the changed cells and the neighbours in their
+# way are legalized, every other wire goes back, and the nets whose pins
+# changed or moved are routed again. Returns the numbers of cells added,
+# resized and moved and of nets routed again, and the router's violations.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+proc pin_shapes {master} {
+  set pins [dict create]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pins [$mterm getName] [lsort $shapes]
+  }
+  return $pins
+}
+
+proc repair_routed_setup {build signal_layers clock_layers adjustment margin} {
+  set block [ord::get_db_block]
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set start_nets [dict create]
+  foreach net [$block getNets] {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+
+  # Wires set aside
+  set extracted [sta::worst_slack_cmd max]
+  set stash [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set stash [$net getName] $wire
+    }
+  }
+  if {abs([sta::worst_slack_cmd max] - $extracted) > 1e-15} {
+    utl::error FLW 76 "setting the wires aside changed the worst setup slack"
+  }
+
+  # Repair
+  repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
+  foreach net [$block getNets] {
+    if {![dict exists $start_nets [$net getName]] && ![$net isSpecial]} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      lappend added $inst
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
+      lappend resized $inst
+    }
+  }
+
+  # Legalization of the changed cells
+  # Each is freed with the cells that its new width overlaps.
+  set free [dict create]
+  foreach inst [concat $added $resized] {
+    dict set free $inst 1
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      if {![$other isPlaced] || [[$other getMaster] isBlock]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+        dict set free $other 1
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]
+        && [lrange [dict get $start_cells $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      if {![dict exists $free $inst]} {
+        utl::error FLW 77 "$name moved in the setup repair's legalization, but it was locked"
+      }
+      lappend moved $inst
+    }
+  }
+
+  # Nets routed again
+  set touched [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach inst $resized {
+    set old_shapes [pin_shapes [[ord::get_db] findMaster [lindex [dict get $start_cells [$inst getName]] 0]]]
+    set new_shapes [pin_shapes [$inst getMaster]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+          && (![dict exists $old_shapes $pin] || [dict get $old_shapes $pin] ne [dict get $new_shapes $pin])} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name wire} $stash {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $wire attach $net
+    }
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $adjustment
+  file delete $build/reports/6_final_setup_congestion.rpt
+  global_route -congestion_report_file $build/reports/6_final_setup_congestion.rpt -allow_congestion
+  if {[file exists $build/reports/6_final_setup_congestion.rpt]} {
+    set stream [open $build/reports/6_final_setup_congestion.rpt]
+    set congested [regexp -all -line {^violation type: .* congestion$} [read $stream]]
+    close $stream
+    if {$congested} {
+      utl::error FLW 78 "global route left $congested congested gcells after the setup repair"
+    }
+  }
+  detailed_route -output_drc $build/reports/6_final_setup_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 79 "setup repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
+  return [list [llength $added] [llength $resized] [llength $moved] [dict size $touched] $violations]
+}

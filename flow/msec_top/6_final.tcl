@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
 # Extracted timing of the routed database
+define_process_corner -ext_model_index 0 X
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(SPEF)
 }
@@ -26,6 +27,22 @@ report_worst_slack -min -digits 1
 # Paths under 5 ps of setup take LVT cells where hold keeps 8 ps.
 set setup_swaps [vt_swap max 5 8]
 utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
+
+# Setup by sizing and buffering
+# Where swaps are not enough, as on long spine wires that placement buffered
+# with small cells, the paths get repair_timing, and the changed nets are
+# routed again and extracted before the hold repair reads them.
+set setup_repair {0 0 0 0 ""}
+if {[sta::worst_slack_cmd max] < 5e-12} {
+  set setup_repair [repair_routed_setup $build M2-M7 M5-M7 0.25 5]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_final_setup.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $build/6_final_setup.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # Hold buffers
 # The views read hold into the channels 4.5 to 5 ps better than flat timing
@@ -85,7 +102,6 @@ write_verilog $build/6_final.v
 # The database and DEF are written first, since extraction drops the
 # router's patches. One SPEF serves every scene, but each scene reads it
 # for itself.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach scene [sta::scenes] {
@@ -101,6 +117,11 @@ if {$repair_violations ne ""} {
   puts $stream "violations after repair   $repair_violations"
 }
 puts $stream "Vt swaps for setup        $setup_swaps"
+lassign $setup_repair added resized moved rerouted setup_violations
+puts $stream "setup repair              $added added, $resized resized, $moved moved, $rerouted nets routed again"
+if {$setup_violations ne ""} {
+  puts $stream "violations after it       $setup_violations"
+}
 puts $stream "hold buffers              $hold_buffers"
 puts $stream "antenna violations        $antennas"
 puts $stream "rows not filled           $unfilled"
