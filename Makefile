@@ -115,6 +115,7 @@ ci-flow: pdn-channel
 # Back end, models, benches, the kit update, CI
 include flow/backend.mk
 include flow/msec_top/backend.mk
+include flow/pictures_top.mk
 include model/model.mk
 include model/murphi/murphi.mk
 include tb/unit/unit.mk
