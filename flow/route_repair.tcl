@@ -232,6 +232,13 @@ proc repair_routed_setup {build signal_layers clock_layers adjustment margin} {
       lappend resized $inst
     }
   }
+  if {![llength $added] && ![llength $resized]} {
+    dict for {name wire} $stash {
+      $wire attach [$block findNet $name]
+    }
+    utl::info FLW 79 "setup repair: no cell changed"
+    return {0 0 0 0 ""}
+  }
 
   # Legalization of the changed cells
   # Each is freed with the cells that its new width overlaps.
