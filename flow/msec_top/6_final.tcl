@@ -30,19 +30,17 @@ utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
 
 # Setup by sizing and buffering
 # Where swaps are not enough, as on long spine wires that placement buffered
-# with small cells, the paths get repair_timing, and the changed nets are
-# routed again and extracted before the hold repair reads them.
+# with small cells, the violating paths get repair_timing and the changed
+# nets are routed again. Nothing is extracted before the hold repair's
+# incremental route: in a trial that set the wires aside, put them back and
+# extracted them, with no cell changed, that route then found 1.5 million
+# violations (extraction drops the router's patches). The hold repair reads
+# the changed nets' estimates.
 set setup_repair {0 0 0 0 ""}
-if {[sta::worst_slack_cmd max] < 5e-12} {
+if {[sta::worst_slack_cmd max] < 0} {
   set setup_repair [repair_routed_setup $build M2-M7 M5-M7 0.25 5]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/6_final_setup.spef
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $build/6_final_setup.spef
-  }
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
 }
+report_worst_slack -max -digits 1
 
 # Hold buffers
 # The views read hold into the channels 4.5 to 5 ps better than flat timing
