@@ -24,74 +24,6 @@ foreach scene [sta::scenes] {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Electrical repair
-# The routed top of run 15 had 24 pins over the 320 ps slew limit at SS: long
-# nets that placement had buffered with small cells, and SE pins on the scan
-# enable's leaf nets, where one BUFx24 drove up to 76 of them and the edges
-# reached 326 ps. Each such leaf net with more than 40 loads hands its
-# farther half to a buffer of its own, and repair_design then takes the
-# rest, with the scan enable's case analysis lifted as in placement.
-proc scan_enable_nets {} {
-  set found {}
-  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      lappend found $net
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-            && [[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-proc split_scan_enable_loads {most} {
-  set splits 0
-  foreach net [scan_enable_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x0 y0
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [$iterm getName]]
-      }
-    }
-    if {[llength $loads] <= $most} {
-      continue
-    }
-    set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
-      -load_pins [lmap load $far {get_pins [lindex $load 3]}] \
-      -location [list [microns $x] [microns $y]] -buffer_name scan_enable_split_ -net_name scan_enable_split_net_
-    incr splits
-  }
-  utl::info FLW 96 "$splits scan enable nets split"
-}
-
-set electrical_repair {0 0 0 0 ""}
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  set electrical_repair [repair_routed $build M2-M7 M5-M7 0.25 electrical {
-    unset_case_analysis [get_ports scan_en]
-    split_scan_enable_loads 40
-    repair_design -slew_margin 10
-    set_case_analysis 0 [get_ports scan_en]
-  }]
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # Setup by Vt swaps
 # Paths under 5 ps of setup take LVT cells where hold keeps 8 ps.
 set setup_swaps [vt_swap max 5 8]
@@ -186,12 +118,10 @@ if {$repair_violations ne ""} {
   puts $stream "violations after repair   $repair_violations"
 }
 puts $stream "Vt swaps for setup        $setup_swaps"
-foreach {label result} [list electrical $electrical_repair setup $setup_repair] {
-  lassign $result added resized moved rerouted violations
-  puts $stream [format "%-25s %s" "$label repair" "$added added, $resized resized, $moved moved, $rerouted nets routed again"]
-  if {$violations ne ""} {
-    puts $stream [format "%-25s %s" "violations after it" $violations]
-  }
+lassign $setup_repair added resized moved rerouted setup_violations
+puts $stream "setup repair              $added added, $resized resized, $moved moved, $rerouted nets routed again"
+if {$setup_violations ne ""} {
+  puts $stream "violations after it       $setup_violations"
 }
 puts $stream "hold buffers              $hold_buffers"
 puts $stream "antenna violations        $antennas"
