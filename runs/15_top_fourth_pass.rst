@@ -30,3 +30,74 @@ again on the new RTL::
     note: survivor 17 (all): rtl/msec_top.sv:307: g_pair[2].cfg_addr_q[1] stuck at 0
 
 The surviving mutant is the one of run 13.
+
+Placement and global route
+==========================
+
+Three placements were taken to global route, each from synthesis, with the
+channel of run 12 and its views, 4 threads. r15 has the new merge and the
+egress pin registers held under their channels; r16 also moves the ingress
+bus and skid buffer block from the spine's centre (x = 425 to 465 um) to
+x = 302 to 342 um, 8 um west of pair 1's round-key stage, since at the
+centre it stood beside the key expansion and the register file; r17 adds
+the credit return registers held at their east pins and the -keepdc
+netlist (97d521e). Nets crossing the centre fell from 929 to 826 on r15's
+placed database, the egress share from 353 to 234.
+
+======================  =============  =============  =============  =============
+Figure (SS setup, ps)   Run 13 (r14)   r15            r16            r17
+======================  =============  =============  =============  =============
+placed                  +2.5           +0.7           +1.9           +0.7
+after the tree          +11.2          -18.5          -3.2           +6.4
+tree skew, SS           --             147.2          57.4           50.5
+global route runtime    29 min         25 s           26 s           67 s
+wire length             1,014,888 um   895,358 um     852,172 um     859,049 um
+before repair           -1734.7        -90.5          -88.9          -85.4
+after repair            -1433.3        -77.3          -34.5          -32.0
+hold after repair, FF   --             0.0            -14.7          -19.5
+======================  =============  =============  =============  =============
+
+Global route found no overflow in any of them. r15's tree missed on the
+credit return inputs (``crd_return`` into ``return_q``, -18.5 ps): the
+placer had left those registers 300 to 590 um from their pins, which r17
+holds at the pins. Its tree also came out with 147 ps of skew against 57 ps
+for r16, where the ingress block no longer crowds the centre, and r16 was
+taken forward. The first CTS attempt of r15 stopped because the padding
+limit of 40 stages counted all eight channels together (48 were needed);
+the limit is now 12 a channel (019ecfd).
+
+The hold misses left after the route stage's repair are at the ingress edge
+registers from their input pins (``ing_data[126]`` into ``edge_beat[142]``,
+-14.7 ps at FF on r16): the input's minimum delay is zero at the registers'
+mean clock arrival, and repair_timing stopped on them (RSZ-0064). The final
+stage's hold buffers take them.
+
+Routing
+=======
+
+r17's route stage (8 threads for detailed routing) took 29 minutes in all:
+global route 67 s with no overflow, repair on global-route parasitics
+(-85.4 ps before, -32.0 ps setup and -19.5 ps hold after), and detailed
+routing in 13.5 minutes to zero violations, where run 10 took 2 h 46 min.
+Extracted, the routed top read -25.0 ps at SS and -17.9 ps of hold at FF.
+The setup misses were an egress output (``egr_data[94]``, a BUFx3 driving
+38 fF with a 216 ps edge) and ``in_data`` into the east channels through
+repeaters that placement left at BUFx2 to BUFx5; the hold misses were the
+ingress edge registers behind their input pins.
+
+The top now has a final stage of its own, as the channel has
+(flow/msec_top/6_final.tcl, 29adf50): Vt swaps of setup paths, then hold
+buffers with a locked incremental route. On r17 it swapped 15 cells to LVT
+and buffered 50 hold endpoints (all but a few at ``edge_beat``), and the
+incremental route ended with no violation::
+
+    scene      setup ps       TNS ps      hold ps  hold TNS ps
+    ss              5.0          0.0         34.6          0.0
+    ff            188.8          0.0          6.1          0.0
+    tt            121.9          0.0         20.2          0.0
+
+A trial of the stage that extracted the database again before the hold
+route (to give the hold repair fresh parasitics) left that route with 1.5
+million violations: extraction rewrites the wires and drops the router's
+patches, while setting the wires aside and back leaves the DEF unchanged
+(checked by comparing DEFs). The stage no longer extracts before that route.
