@@ -24,9 +24,20 @@ grey; the signal pins are on the bottom edge, which faces the spine.
 
 ![routed top](doc/pictures/msec_top_routed.png)
 
-The routed top (890 x 335 um, run 10): the eight channels in grey, the
+The routed top (890 x 335 um, run 15): the eight channels in grey, the
 spine between them. Both pictures are made by `make pictures` and
 `make pictures-top` (flow/picture.py).
+
+![spine](doc/pictures/msec_top_spine.png)
+
+The central third of the spine (run 15, y stretched three times): the
+ingress bus and skid buffer block at x = 302 to 342 um with its bus
+registers marked, the egress pin registers along both channel edges, the
+pair stages along the middle, and the register file and key expansion
+beside the south pins at the centre gap. The top's congestion map at global
+route is doc/pictures/msec_top_congestion.png (`make pictures-spine`): 136
+gcells of the spine are full on the horizontal layers, against 541 on run
+13's second placement, and none is over.
 
 ## Targets and results
 
