@@ -156,9 +156,36 @@ proc buffer_hold_endpoints {build signal_layers clock_layers adjustment} {
         utl::error FLW 74 "global route left $congested congested gcells after the hold repair"
       }
     }
-    detailed_route -output_drc $build/reports/6_final_drc.rpt -droute_end_iter 64 -verbose 1
-    set route_violations [drt::detailed_route_num_drvs]
+    set route_violations [detailed_route_again $build/reports/6_final_drc.rpt]
   }
   utl::info FLW 75 "[dict size $added] hold buffers, [dict size $touched_nets] nets routed again"
   return [list [dict size $added] [dict size $touched_nets] $route_violations]
+}
+
+# Detailed route of a routed database after an edit
+# It can stop on DRT-1231, a pin without an access point, on a net that was
+# not touched. Those nets lose their wires too and the route runs again, at
+# most three times. Returns the router's violations.
+proc detailed_route_again {report} {
+  set block [ord::get_db_block]
+  set attempts 0
+  while {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+    incr attempts
+    if {![string match *DRT-1231* $message] || $attempts > 3} {
+      utl::error FLW 154 "detailed route stopped: $message"
+    }
+    set freed 0
+    foreach token [regexp -all -inline {[^\s'"(),]+/[^\s'"(),]+} $message] {
+      set iterm [$block findITerm [string trimright $token .]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr freed
+      }
+    }
+    if {!$freed} {
+      utl::error FLW 155 "detailed route stopped on a pin of no routed net: $message"
+    }
+    utl::warn FLW 156 "DRT-1231: $freed nets lose their wires, routing again"
+  }
+  return [drt::detailed_route_num_drvs]
 }

@@ -166,8 +166,7 @@ proc repair_routed {build signal_layers clock_layers adjustment label repair} {
       utl::error FLW 152 "global route left $congested congested gcells after the $label repair"
     }
   }
-  detailed_route -output_drc $build/reports/6_final_${label}_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+  set violations [detailed_route_again $build/reports/6_final_${label}_drc.rpt]
   utl::info FLW 153 "$label repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
   return [list [llength $added] [llength $resized] [llength $moved] [dict size $touched] $violations]
 }

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] .. kit.tcl]
 source [file join [file dirname [info script]] .. report_common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. route_repair.tcl]
-source [file join [file dirname [info script]] .. routed_eco.tcl]
 set build $::env(BUILD)
 
 add_top_scenes {FF TT}
@@ -16,7 +15,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
-# Extracted timing of the routed database
+# Extracted timing of the repaired database
 define_process_corner -ext_model_index 0 X
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(SPEF)
@@ -28,22 +27,6 @@ report_worst_slack -min -digits 1
 # Paths under 5 ps of setup take LVT cells where hold keeps 8 ps.
 set setup_swaps [vt_swap max 5 8]
 utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
-
-# Setup by sizing and buffering
-# Where swaps are not enough, as on long spine wires that placement buffered
-# with small cells, the violating paths get repair_timing and the changed
-# nets are routed again. Nothing is extracted before the hold repair's
-# incremental route: in a trial that set the wires aside, put them back and
-# extracted them, with no cell changed, that route then found 1.5 million
-# violations (extraction drops the router's patches). The hold repair reads
-# the changed nets' estimates.
-set setup_repair {0 0 0 0 ""}
-if {[sta::worst_slack_cmd max] < 0} {
-  set setup_repair [repair_routed $build M2-M7 M5-M7 0.25 setup {
-    repair_timing -setup -setup_margin 5 -skip_gate_cloning -verbose
-  }]
-}
-report_worst_slack -max -digits 1
 
 # Hold buffers
 # The views read hold into the channels 4.5 to 5 ps better than flat timing
@@ -118,11 +101,9 @@ if {$repair_violations ne ""} {
   puts $stream "violations after repair   $repair_violations"
 }
 puts $stream "Vt swaps for setup        $setup_swaps"
-lassign $setup_repair added resized moved rerouted setup_violations
-puts $stream "setup repair              $added added, $resized resized, $moved moved, $rerouted nets routed again"
-if {$setup_violations ne ""} {
-  puts $stream "violations after it       $setup_violations"
-}
+set eco [open $build/reports/6_eco.txt]
+puts -nonewline $stream [read $eco]
+close $eco
 puts $stream "hold buffers              $hold_buffers"
 puts $stream "antenna violations        $antennas"
 puts $stream "rows not filled           $unfilled"

@@ -24,9 +24,13 @@ route-top: cts-top
 	  $(TOP_BACKEND) flow/msec_top/6_route.tcl $(TOP)/5_cts.odb -- \
 	  env BUILD=$(TOP) DATABASE=$(TOP)/5_cts.odb SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) \
 	  THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
-	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  $(TOP_BACKEND) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_final.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
+	@$(STAGE) $(TOP)/6_eco.odb $(TOP)/logs/6_eco.log \
+	  $(TOP_BACKEND) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_eco.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
 	  env BUILD=$(TOP) DATABASE=$(TOP)/6_route.odb SPEF=$(TOP)/6_route.spef SDC=$(TOP_SDC) \
+	  CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_eco.tcl
+	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
+	  $(TOP_BACKEND) flow/route_repair.tcl flow/msec_top/6_final.tcl $(TOP)/6_eco.odb $(TOP)/6_eco.spef -- \
+	  env BUILD=$(TOP) DATABASE=$(TOP)/6_eco.odb SPEF=$(TOP)/6_eco.spef SDC=$(TOP_SDC) \
 	  CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_final.tcl
 	@cat $(TOP)/reports/6_route_timing.txt
 
