@@ -101,3 +101,97 @@ route (to give the hold repair fresh parasitics) left that route with 1.5
 million violations: extraction rewrites the wires and drops the router's
 patches, while setting the wires aside and back leaves the DEF unchanged
 (checked by comparing DEFs). The stage no longer extracts before that route.
+
+Sign-off
+========
+
+The database above (build r17, made by the scripts of 1e8750b; the final
+stage of 52c062c takes the same steps on it) was taken through the GDS and
+a recorded whole run of the sign-off command at 2cc4906
+(``make signoff-top``, 4 threads)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 23 pins over; worst wire22313/A 0.4352 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 67.735 ps (at most 60), u_egress_merge.data_q[517]$_DFF_P_/CLK; 24 of 4721 pins over
+    PASS  ir           2 of 2 items passed
+
+Setup is +5.0 ps at SS and hold +4.5 ps at FF in the command's own timing,
+in both modes. rtl passes with one flop per RTL register (97d521e): all
+4,708 registers and 2,712 channel inputs proved. Static IR drop is 0.99% on
+VDD and 0.96% on VSS against the top's 2.25%.
+
+Two misses remain in the command's run. Slew is over 320 ps at 23 pins at
+SS: a long net behind a small placement buffer (wire22313, 435 ps) and SE
+pins of scan enable leaf nets of up to 86 loads (up to 346 ps). The clock
+slew limit of 60 ps at TT is missed by 7.7 ps at 24 clock pins of the
+egress pin registers, which stand in the rows along the channel edges,
+away from the tree's leaf buffers; the tree stage had read 95.7 ps at its
+worst pin (the root buffer's input, which the check does not count) and no
+register pin over 60 ps on estimated wires.
+
+Flat timing
+===========
+
+``make flat-timing`` on the routed netlists and SPEF of both levels (one
+session at a time, 4 threads):
+
+======  ======  =================  =================
+Mode    Corner  Setup, ps          Hold, ps
+======  ======  =================  =================
+func    SS      -7.4 (6 failing)   +15.5
+func    TT      +117.1             +6.4
+func    FF      +188.3             -2.5 (7 failing)
+shift   SS      +725.5             +15.5
+shift   TT      +804.8             +6.4
+shift   FF      +849.3             -2.5 (7 failing)
+======  ======  =================  =================
+
+Three of the six sessions fail (``make flat-timing``: "3 of 6 mode and
+corner sessions failed"); about 15 minutes a session.
+
+The setup misses are egress outputs (``egr_data[115]`` -7.4 ps), which the
+view-based timing reads at +6.8 ps; the output budgets count from the
+registers' mean clock arrival, and the two sessions do not take that mean
+over the same registers, which is not yet shown as the cause. The hold
+misses are register reads from the channels into pair 2's stage
+(``u_channel_6/u_cfg.cfg_rdata[16]`` into ``g_pair[2].cfg_rdata_q[16]``,
+-2.5 ps), 7 ps worse than the views read them; the hold buffers' 6 ps floor
+covers the 4.5 to 5 ps known on paths into the channels, not this gap on
+paths out of them.
+
+Repair stage
+============
+
+The final stage's electrical repair (52ce6e2) split the scan enable's leaf
+nets and buffered the long nets with a clean route, but the hold repair
+that followed in the same session read the rerouted nets without
+parasitics (hold -51.2 ps, 234 hold buffers), and its route stopped on
+DRT-1231. Extracting in between is no way out, because extraction rewrites
+the wires. The repairs now run in a stage of their own
+(flow/msec_top/6_eco.tcl, 8d95186) that writes its database and extraction,
+and the final stage reads both in a new session. On r17's routed database
+(build r18, run by hand with the stage's command line):
+
+=================================  =========  =========
+Figure                             r17        r18
+=================================  =========  =========
+scan enable nets split             0          68
+repair_design buffers              0          23
+nets routed again, violations      0          182, 0
+Vt swaps, hold buffers             15, 50     15, 51
+setup SS (sign-off timing), ps     +5.0       +4.3
+hold FF (sign-off timing), ps      +4.5       +4.7
+pins over 320 ps slew, SS          23         1
+clock pins over 60 ps, TT          24         24
+=================================  =========  =========
+
+The remaining slew is at a buffer that repair_design added
+(``wire28640/A``, 336.6 ps), and the clock slew misses are unchanged. r18
+has had only the sign-off command's slack, electrical and clocks checks; it
+is not in build/msec_top, whose final stage is now stale against the
+scripts.

@@ -185,3 +185,25 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 
      - 
+   * - 15 (r17)
+     - top
+     - 1e8750b
+     - routed, final stage, recorded sign-off (slack, LVS, equiv, rtl, IR pass; slew and clock slew miss)
+     - +5.0
+     - 0
+     - +4.5
+     - 0
+     - 
+     - 32,516
+     - 
+   * - 15 (r18)
+     - top
+     - 8d95186
+     - r17's routed database through the repair stage and the final stage; sign-off slack, electrical and clocks only
+     - +4.3
+     - 0
+     - +4.7
+     - 0
+     - 
+     - 
+     - 

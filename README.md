@@ -46,8 +46,8 @@ rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF), every mode and corner (sign-off); top: setup +5.0 ps (SS), hold +4.5 ps (FF) in every mode and corner of the sign-off command's timing, run 15 (not yet a recorded run) | runs/12 (60f8520); runs/15 (build r17, 3fda5ac) |
-| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); the trial ECO shows the update costs about 25 ps and a 5.83% change | runs/05, runs/12 |
+| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF), every mode and corner (sign-off); top: setup +5.0 ps (SS), hold +4.5 ps (FF), every mode and corner (recorded sign-off run); flat timing -7.4 ps setup (SS) and -2.5 ps hold (FF) | runs/12 (60f8520); runs/15 (r17, 1e8750b; sign-off at 2cc4906) |
+| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 4 to 5 ps; the trial ECO shows the update costs about 25 ps and a 5.83% change | runs/05, runs/12, runs/15 |
 | AES-256 block interval | max(7, 128/D) = 7 cycles | 7 | bench `throughput`, a3d5c67 |
 | AES-128 block interval | max(5, 128/D) = 5 cycles | 5 | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
@@ -84,19 +84,24 @@ no violation, where run 10 took three hours: the egress merge now ORs each
 channel pair and then the pairs west to east, the egress pin registers
 stand under their channels and the ingress block off the spine's centre,
 so global route takes a minute instead of half an hour and no longer
-detours. In the sign-off command's own run on it (not recorded), setup,
-hold, equiv, rtl (one flop per RTL register since 97d521e), LVS, IR drop,
-crossings, gate simulation, routing, constraints and the bench pass.
+detours. In the recorded sign-off run on it (runs/15, build r17), setup
+(+5.0 ps at SS), hold (+4.5 ps at FF), equiv, rtl (one flop per RTL
+register since 97d521e), LVS, IR drop, crossings, gate simulation,
+routing, constraints, coverage, mutants and the bench pass.
 
 Open at the top, each with its figure in signoff/pending: slew over the
-320 ps limit at 24 pins (worst 435 ps on a long net, the rest SE pins of
-the scan enable at up to 326 ps), which the final stage's electrical
-repair addresses in a run not yet finished; DRC, not yet read on this
-database; a recorded whole sign-off run and the levels check that needs
-it; flat timing on the new netlists. Also open: the kit-update ECO, and the
-70 ps and 25 ps setup margins that the plan asks for the kit update (the
-top keeps 5 ps, the channel 10.3 ps). The channel is about three times the
-requirements' estimate of 28,000 cells (runs/01).
+320 ps limit at 23 pins in the recorded run (worst 435 ps); the repair
+stage of 8d95186 brings that to one pin at 336.6 ps on the same routed
+database (build r18, with the sign-off command's slack, electrical and
+clocks checks only), but r18 has not had a whole run. The clock slew limit
+of 60 ps at TT is missed by 7.7 ps at 24 clock pins of the egress pin
+registers in both builds. Flat timing on the new netlists misses by 7.4 ps
+of setup at SS on egress outputs and 2.5 ps of hold at FF on register reads
+out of the channels, where the view-based timing passes (runs/15). Also
+open: the kit-update ECO, and the 70 ps and 25 ps setup margins that the
+plan asks for the kit update (the top keeps 4 to 5 ps, the channel
+10.3 ps). The channel is about three times the requirements' estimate of
+28,000 cells (runs/01).
 
 ## Tools
 
