@@ -119,11 +119,19 @@ a recorded whole run of the sign-off command at 2cc4906
     FAIL  clocks       14 of 16 items passed
           fail slew/func/TT: 67.735 ps (at most 60), u_egress_merge.data_q[517]$_DFF_P_/CLK; 24 of 4721 pins over
     PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 7200 s
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL msec_top (not signed off): 26 passed; failed: clocks; open: electrical, levels
 
 Setup is +5.0 ps at SS and hold +4.5 ps at FF in the command's own timing,
 in both modes. rtl passes with one flop per RTL register (97d521e): all
 4,708 registers and 2,712 channel inputs proved. Static IR drop is 0.99% on
 VDD and 0.96% on VSS against the top's 2.25%.
+
+DRC passes, the first time at the top. The levels check finds the
+channel's recorded run older than the top RTL change of c9cc9bf, because
+every RTL file is among the channel's inputs, so the channel needs a new
+recorded run. The run took 2 h, 2 h of it in DRC on 4 threads.
 
 Two misses remain in the command's run. Slew is over 320 ps at 23 pins at
 SS: a long net behind a small placement buffer (wire22313, 435 ps) and SE

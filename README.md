@@ -63,7 +63,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Layers | channel M1-M6; top M1-M7, power M8-M9 | channel routed on M2-M6; top on M2-M7, grid on M8-M9 | runs/09, runs/10 |
 | Static IR drop | 0.75% channel, 2.25% top | channel 0.66% (VSS), 0.47% (VDD); top 0.99% (VDD) and 0.96% (VSS) in the sign-off command's IR check, run 15 | runs/12, runs/15 |
 | Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel passes: port skew 19.1 ps, clock-pin slew 54.0 ps; top: skew 52 ps at SS, channel pins within 20.5 ps of their targets (run 15) | runs/12, runs/15 |
-| DRC and LVS | no class beyond a stock block's | channel passes both; top: LVS passes (run 15), DRC see signoff/pending | runs/12, runs/15 |
+| DRC and LVS | no class beyond a stock block's | channel passes both; top passes both (recorded run 15) | runs/12, runs/15 |
 | Kit update ECO | no banned cell, under 10% changed | trial on a routed channel: 0 banned left, 5.83% changed beyond the swaps; the ECO itself not run | runs/05, fb7db17 |
 
 ## Closed and open
@@ -87,9 +87,12 @@ so global route takes a minute instead of half an hour and no longer
 detours. In the recorded sign-off run on it (runs/15, build r17), setup
 (+5.0 ps at SS), hold (+4.5 ps at FF), equiv, rtl (one flop per RTL
 register since 97d521e), LVS, IR drop, crossings, gate simulation,
-routing, constraints, coverage, mutants and the bench pass.
+routing, constraints, coverage, mutants, DRC and the bench pass; its
+verdict is SIGNOFF FAIL on clock slew, with slew and levels open.
 
-Open at the top, each with its figure in signoff/pending: slew over the
+Open, each with its figure in signoff/pending: a new recorded run of the
+channel, whose run 12 predates the top RTL change of c9cc9bf (the levels
+check counts every RTL file among its inputs). At the top: slew over the
 320 ps limit at 23 pins in the recorded run (worst 435 ps); the repair
 stage of 8d95186 brings that to one pin at 336.6 ps on the same routed
 database (build r18, with the sign-off command's slack, electrical and
