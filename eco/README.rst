@@ -131,6 +131,124 @@ five moved instances that it lists are left out here). Legalisation moved
     pins                 533 of 533 unchanged                                           PASS
     ECO measures: all passed
 
+Channel ECO
+-----------
+
+The channel moves onto the updated kit in the stages below, each a session
+of its own that reads the database of the stage before and writes its own
+under ``build/msec_channel/eco``. Every stage is keyed through
+``flow/stage.sh`` on its scripts, its input database and the updated kit's
+``update.json``, so it runs again only when one of them changes. The frozen
+database ``build/msec_channel/6_final.odb`` is only read::
+
+    make eco-channel
+    make eco-measures-channel
+    signoff run signoff/msec_channel_eco.toml --out build/NAME -j 4
+
+==============================  ======================  =========================================
+Target                          Script                  Writes and does
+==============================  ======================  =========================================
+``eco-kit-channel``             (links only)            ``kit/``, the tree of links described
+                                                        below
+``eco-swap-channel``            ``eco/1_swap.tcl``      ``1_swap.spef``: the frozen routes
+                                                        extracted with the updated rules.
+                                                        ``1_swap.odb``: fill removed, every
+                                                        banned instance swapped for its legal
+                                                        twin, and legalisation with every other
+                                                        cell locked
+``eco-repair-channel``          ``eco/2_repair.tcl``    ``2_repair.odb``: ``repair_design``,
+                                                        setup repair at SS and hold repair at
+                                                        FF on the frozen routes, the banned
+                                                        cells dont_use
+``eco-route-channel``           ``eco/3_route.tcl``     ``3_route.odb``, ``.spef``: the block
+                                                        routed again and extracted
+``eco-repair-routed-channel``   ``eco/2_repair.tcl``,   ``4_repair.odb``: the same repair on the
+                                ``eco/3_route.tcl``     new routes. ``5_route.odb``, ``.spef``:
+                                                        the nets that it changed routed again,
+                                                        every other wire kept
+``eco-final-channel``           ``flow/msec_channel/``  ``6_final.odb``, ``.def``, ``.v``,
+                                ``6_final.tcl``         ``.spef``: Vt swaps and hold buffers on
+                                                        the extracted routes, fill, extraction
+``eco-gds-channel``             ``flow/msec_channel/``  ``6_final.gds``
+                                ``7_gds.py``
+``eco-views-channel``           ``flow/msec_channel/``  ``views_final/``: the abstract and one
+                                ``8_views.tcl``         Liberty view a corner, each corner in a
+                                                        session of its own
+==============================  ======================  =========================================
+
+The sessions read the kit through the flow's own ``flow/kit.tcl``, with
+``FLOW_HOME`` pointed at ``build/msec_channel/eco/kit``. That tree links the
+installed LEF, GDS and KLayout files beside the updated Liberty, RC estimate
+and extraction rules, so the channel's final, GDS and view scripts run on
+the updated kit unchanged, with ``BUILD`` naming the ECO folder. Each ECO
+session checks that the banned cells carry dont_use in the Liberty that it
+read.
+
+The swap stage extracts the frozen routes before it changes any cell, so
+that the repair times every net on its frozen wire. The x2 flops draw D,
+SI, CLK and QN differently from the x1 cells (SE is the same), so the
+stage takes the wires off those nets and off the nets of every cell that
+legalisation moved, and reports how many.
+
+The repair stage sets the remaining wires aside while it repairs:
+``repair_timing`` on a block with wires switches to routed parasitics and
+crashes in the global router (``GRouteDbCbk::instItermsDirty``), as the
+trial found. The extracted parasitics stay on the nets, and the stage stops
+if the slack moves when the wires go. Nets that repair makes get the
+placement estimate with the updated RC after each step, and a step runs
+again while those estimates leave its margin unmet. The margins are 5 ps of
+setup at SS and 8 ps of hold at FF, because the new routes move slack by a
+few ps and hold inside the channel reads 4 to 6 ps worse in flat timing than
+alone. ``scan_en`` is freed for ``repair_design`` and hold repair, as in the
+clock tree stage, so that the shift paths are repaired too. New and resized
+cells are legalised with every other cell locked.
+
+The route stage routes the whole block again, with the layers and
+adjustment of ``6_route.tcl``. Routing only the changed nets with the other
+wires kept was tried first (run 14). The first detailed-routing pass then
+left 1,725,201 markers at 80% of the block, on kept scan-enable and other
+wires beside the swapped flops and the moved cells, so the first route
+removes every signal wire. The incremental global router would not have
+served either, because it reroutes only nets edited in its own session
+whose pins left their gcells.
+
+The new routes moved setup by about 25 ps from the repair's figures (from
++5.9 to -18.9 ps at SS), so the repair runs again on them, and the route
+script then routes only the nets that it changed (``KEEP_WIRES=1``): the
+global router routes every net without a wire and leaves the others, and
+the detailed router keeps every wire. If it stops with DRT-1231 (a pin
+without an access point) on a net that was not touched, that net loses its
+wire too and the router runs again, at most three times. Both routes stop
+on global-route overflow or on any routing violation that is left.
+
+Both routes hold M1 to M6 inside the frozen abstract's obstruction box,
+read from ``build/msec_channel/views_final/msec_channel.lef``, by routing
+blockages beyond each edge of it where no pin lies. The blockages go again
+before the database is written. Without them the first ECO route took two
+nets 0.117 um above the frozen box at the top edge, and the new abstract
+differed from the frozen one.
+
+The final stage is the channel's own ``6_final.tcl``: on the extracted
+routed database it swaps paths under 5 ps of setup to LVT and puts an HB
+cell in front of each endpoint under 6 ps of hold, routes those nets again
+with every other cell locked, fills and writes the final database.
+``eco-views-channel`` compares the new abstract with the frozen one and
+fails if they differ, because the top keeps its floorplan.
+
+Detailed routing holds the workers of a quarter of the block in memory at
+once, which on the channel comes to about 16 GB with glibc's allocator (run
+12's route and final stages). The route and final stages load jemalloc
+where the system has it, which returns freed memory sooner and took about
+2 GB less at the same point of the pass. No router setting bounds the
+figure.
+
+The sign-off configuration of the ECO is ``signoff/msec_channel_eco.toml``.
+It includes the channel's locked limits, reads the ECO database and GDS,
+names the updated Liberty and extraction rules under ``[[corner]]``, and
+compares the result with the frozen database under ``[frozen]``, keeping
+ports, logic, pins, pin order and outline. Its other entries repeat
+``signoff/msec_channel.toml``, which must be edited alongside.
+
 Trial on a routed channel
 -------------------------
 

@@ -43,3 +43,102 @@ eco-trial-channel: kit-update
 	  $(ECO_TRIAL)/6_eco_trial.odb -- \
 	  $(ECO_TRIAL_ENV) CORNER=FF ECO=$(ECO_TRIAL)/6_eco_trial.odb $(OPENROAD) eco/trial.tcl
 	@cat $(ECO_TRIAL)/report.txt
+
+# Channel ECO onto the updated kit: make eco-channel
+# Each stage reads the one before and writes its own database under
+# build/msec_channel/eco. The OpenROAD sessions read the kit through
+# ECO_KIT, a tree of links that holds the installed LEF, GDS and KLayout
+# files beside the updated Liberty, RC estimate and extraction rules, so the
+# flow's own scripts run on the updated kit unchanged.
+ECO_CHANNEL := $(CHANNEL)/eco
+ECO_KIT := $(ECO_CHANNEL)/kit
+ECO_KIT_FILES := $(KIT_UPDATE)/update.json eco/eco_kit.tcl flow/kit.tcl flow/report_common.tcl \
+  flow/msec_channel/backend.tcl $(CHANNEL_SDC)
+ECO_ENV = env FLOW_HOME=$(abspath $(ECO_KIT)) BUILD=$(ECO_CHANNEL) SDC=$(CHANNEL_SDC) KIT_UPDATE=$(KIT_UPDATE)
+ECO_ROUTE_THREADS ?= 6
+ECO_FROZEN_LEF := $(CHANNEL)/views_final/msec_channel.lef
+
+.PHONY: eco-kit-channel eco-swap-channel eco-repair-channel eco-route-channel eco-repair-routed-channel eco-final-channel \
+  eco-gds-channel eco-views-channel eco-channel
+
+eco-kit-channel: kit-update
+	@mkdir -p $(ECO_KIT)/platforms/asap7/lib
+	@for item in lef gds KLayout; do ln -sfn $(KIT_PLATFORM)/$$item $(ECO_KIT)/platforms/asap7/$$item; done
+	@ln -sfn $(abspath $(KIT_UPDATE)/lib) $(ECO_KIT)/platforms/asap7/lib/NLDM
+	@for item in setRC.tcl rcx_patterns.rules; do ln -sfn $(abspath $(KIT_UPDATE)/$$item) $(ECO_KIT)/platforms/asap7/$$item; done
+
+eco-swap-channel: eco-kit-channel
+	@$(STAGE) $(ECO_CHANNEL)/1_swap.odb $(ECO_CHANNEL)/logs/1_swap.log \
+	  $(ECO_KIT_FILES) eco/1_swap.tcl $(CHANNEL)/6_final.odb -- \
+	  $(ECO_ENV) FROZEN=$(CHANNEL)/6_final.odb THREADS=$(THREADS) $(OPENROAD) eco/1_swap.tcl
+	@cat $(ECO_CHANNEL)/reports/1_swap.txt
+
+# Repair on the frozen routes, extracted with the updated rules
+eco-repair-channel: eco-swap-channel
+	@$(STAGE) $(ECO_CHANNEL)/2_repair.odb $(ECO_CHANNEL)/logs/2_repair.log \
+	  $(ECO_KIT_FILES) eco/2_repair.tcl $(ECO_CHANNEL)/1_swap.odb $(ECO_CHANNEL)/1_swap.spef -- \
+	  $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/1_swap.odb SPEF=$(ECO_CHANNEL)/1_swap.spef STAGE_NAME=2_repair \
+	  THREADS=$(THREADS) $(OPENROAD) eco/2_repair.tcl
+	@head -n 20 $(ECO_CHANNEL)/reports/2_repair.txt
+
+# Incremental routing of the nets that the swaps and the repair changed.
+# The detailed router holds a quarter of the block's workers at once, about
+# 16 GB with glibc's allocator; jemalloc, where the system has it, takes
+# about 2 GB less.
+comma := ,
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+ECO_ROUTE_ENV = $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) \
+  $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true$(comma)dirty_decay_ms:1000$(comma)muzzy_decay_ms:0)
+
+eco-route-channel: eco-repair-channel
+	@$(STAGE) $(ECO_CHANNEL)/3_route.odb $(ECO_CHANNEL)/logs/3_route.log \
+	  $(ECO_KIT_FILES) eco/3_route.tcl $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/2_repair.odb -- \
+	  $(ECO_ROUTE_ENV) DATABASE=$(ECO_CHANNEL)/2_repair.odb FROZEN_LEF=$(ECO_FROZEN_LEF) STAGE_NAME=3_route \
+	  $(OPENROAD) eco/3_route.tcl
+	@cat $(ECO_CHANNEL)/reports/6_route_counts.txt
+
+# Repair again on the new routes, and routing of the nets that it changed
+eco-repair-routed-channel: eco-route-channel
+	@$(STAGE) $(ECO_CHANNEL)/4_repair.odb $(ECO_CHANNEL)/logs/4_repair.log \
+	  $(ECO_KIT_FILES) eco/2_repair.tcl $(ECO_CHANNEL)/3_route.odb $(ECO_CHANNEL)/3_route.spef -- \
+	  $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/3_route.odb SPEF=$(ECO_CHANNEL)/3_route.spef STAGE_NAME=4_repair \
+	  THREADS=$(THREADS) $(OPENROAD) eco/2_repair.tcl
+	@head -n 20 $(ECO_CHANNEL)/reports/4_repair.txt
+	@$(STAGE) $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/logs/5_route.log \
+	  $(ECO_KIT_FILES) eco/3_route.tcl $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/4_repair.odb -- \
+	  $(ECO_ROUTE_ENV) DATABASE=$(ECO_CHANNEL)/4_repair.odb FROZEN_LEF=$(ECO_FROZEN_LEF) STAGE_NAME=5_route \
+	  KEEP_WIRES=1 $(OPENROAD) eco/3_route.tcl
+	@cat $(ECO_CHANNEL)/reports/6_route_counts.txt
+
+# The channel's own final stage, on the updated kit: Vt swaps and hold
+# buffers on the extracted routed database, fill, and the final database.
+# It runs with glibc's allocator, as do the repair stages: on jemalloc, its
+# first Vt swaps crashed in OpenSTA's parallel delay calculation and the
+# repair's first report stopped on a broken SWIG object (run 14).
+eco-final-channel: eco-repair-routed-channel
+	@$(STAGE) $(ECO_CHANNEL)/6_final.odb $(ECO_CHANNEL)/logs/6_final.log \
+	  $(ECO_KIT_FILES) flow/msec_channel/6_final.tcl $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/5_route.spef -- \
+	  $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/5_route.odb SPEF=$(ECO_CHANNEL)/5_route.spef THREADS=$(THREADS) \
+	  $(OPENROAD) flow/msec_channel/6_final.tcl
+	@head -n 40 $(ECO_CHANNEL)/reports/6_route_timing.txt
+
+eco-gds-channel: eco-final-channel
+	@$(STAGE) $(ECO_CHANNEL)/6_final.gds $(ECO_CHANNEL)/logs/7_gds.log \
+	  flow/msec_channel/7_gds.py $(ECO_CHANNEL)/6_final.def -- \
+	  env FLOW_HOME=$(abspath $(ECO_KIT)) BUILD=$(ECO_CHANNEL) $(KLAYOUT) -zz -r flow/msec_channel/7_gds.py
+
+# Views for the top, one corner a session as in views-final-channel. The
+# abstract must equal the frozen channel's, since the top keeps its
+# floorplan.
+eco-views-channel: eco-final-channel
+	@for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(STAGE) $(ECO_CHANNEL)/views_final/msec_channel_$$lower.lib $(ECO_CHANNEL)/logs/8_views_$$lower.log \
+	    $(ECO_KIT_FILES) flow/msec_channel/8_views.tcl $(ECO_CHANNEL)/6_final.odb $(ECO_CHANNEL)/6_final.spef -- \
+	    $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/6_final.odb CORNER=$$corner THREADS=$(THREADS) \
+	    $(OPENROAD) flow/msec_channel/8_views.tcl || exit 1; \
+	done
+	@cmp $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/views_final/msec_channel.lef && \
+	  echo "$(ECO_CHANNEL)/views_final/msec_channel.lef equals the frozen abstract"
+
+eco-channel: eco-gds-channel eco-views-channel
