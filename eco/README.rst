@@ -200,8 +200,11 @@ again while those estimates leave its margin unmet. The margins are 5 ps of
 setup at SS and 8 ps of hold at FF, because the new routes move slack by a
 few ps and hold inside the channel reads 4 to 6 ps worse in flat timing than
 alone. ``scan_en`` is freed for ``repair_design`` and hold repair, as in the
-clock tree stage, so that the shift paths are repaired too. New and resized
-cells are legalised with every other cell locked.
+clock tree stage, so that the shift paths are repaired too. signoff holds
+every register clock pin to 60 ps of slew at TT, so the driver of a
+register clock pin over 55 ps at TT becomes a BUFx24, and a pin still over
+55 ps gets a BUFx16f halfway along its wire. New and resized cells are
+legalised with every other cell locked.
 
 The route stage routes the whole block again, with the layers and
 adjustment of ``6_route.tcl``. Routing only the changed nets with the other
@@ -232,15 +235,26 @@ The final stage is the channel's own ``6_final.tcl``: on the extracted
 routed database it swaps paths under 5 ps of setup to LVT and puts an HB
 cell in front of each endpoint under 6 ps of hold, routes those nets again
 with every other cell locked, fills and writes the final database.
-``eco-views-channel`` compares the new abstract with the frozen one and
-fails if they differ, because the top keeps its floorplan.
+
+The top keeps the frozen abstract. ``eco-views-channel`` therefore keeps the
+ECO's own abstract as ``views_final/msec_channel.eco.lef`` and checks it with
+``eco/check_abstract.py``: every statement outside OBS must equal the frozen
+one, and every OBS box must lie inside a frozen box of its layer. When it
+passes, the frozen abstract is copied to ``views_final/msec_channel.lef``.
+In run 14 the ECO's boxes end at 141.341 um where the frozen ones end at
+141.494 um, since the blockages keep the wires a spacing away.
+``make eco-abstract-cases`` runs the check on ``tests/cases/eco_abstract``,
+where one abstract fits and two must fail (an OBS box 0.1 um taller and a
+moved pin).
 
 Detailed routing holds the workers of a quarter of the block in memory at
 once, which on the channel comes to about 16 GB with glibc's allocator (run
-12's route and final stages). The route and final stages load jemalloc
-where the system has it, which returns freed memory sooner and took about
-2 GB less at the same point of the pass. No router setting bounds the
-figure.
+12's route and final stages). The two route stages load jemalloc where the
+system has it, which returns freed memory sooner, and peaked at 13.4 GB
+(whole block) and 13.0 GB (60 nets) in run 14. No router setting bounds the
+figure further. The repair and final stages run on glibc, because on
+jemalloc a repair report stopped on a broken SWIG object and the final
+stage crashed in OpenSTA's parallel delay calculation.
 
 The sign-off configuration of the ECO is ``signoff/msec_channel_eco.toml``.
 It includes the channel's locked limits, reads the ECO database and GDS,

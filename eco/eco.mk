@@ -59,7 +59,7 @@ ECO_ROUTE_THREADS ?= 6
 ECO_FROZEN_LEF := $(CHANNEL)/views_final/msec_channel.lef
 
 .PHONY: eco-kit-channel eco-swap-channel eco-repair-channel eco-route-channel eco-repair-routed-channel eco-final-channel \
-  eco-gds-channel eco-views-channel eco-channel
+  eco-gds-channel eco-views-channel eco-channel eco-abstract-cases
 
 eco-kit-channel: kit-update
 	@mkdir -p $(ECO_KIT)/platforms/asap7/lib
@@ -81,10 +81,9 @@ eco-repair-channel: eco-swap-channel
 	  THREADS=$(THREADS) $(OPENROAD) eco/2_repair.tcl
 	@head -n 20 $(ECO_CHANNEL)/reports/2_repair.txt
 
-# Incremental routing of the nets that the swaps and the repair changed.
-# The detailed router holds a quarter of the block's workers at once, about
-# 16 GB with glibc's allocator; jemalloc, where the system has it, takes
-# about 2 GB less.
+# Routing. The detailed router holds the workers of a quarter of the block
+# at once, about 16 GB with glibc's allocator; with jemalloc, where the
+# system has it, the route stages peaked at 13.4 GB (run 14).
 comma := ,
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 ECO_ROUTE_ENV = $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) \
@@ -128,8 +127,10 @@ eco-gds-channel: eco-final-channel
 	  env FLOW_HOME=$(abspath $(ECO_KIT)) BUILD=$(ECO_CHANNEL) $(KLAYOUT) -zz -r flow/msec_channel/7_gds.py
 
 # Views for the top, one corner a session as in views-final-channel. The
-# abstract must equal the frozen channel's, since the top keeps its
-# floorplan.
+# top keeps the frozen abstract, so the ECO's own abstract is kept as
+# msec_channel.eco.lef and must fit it: the same pins and size, every
+# obstruction inside the frozen one. The frozen abstract then stands as the
+# ECO's msec_channel.lef.
 eco-views-channel: eco-final-channel
 	@for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
@@ -138,7 +139,19 @@ eco-views-channel: eco-final-channel
 	    $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/6_final.odb CORNER=$$corner THREADS=$(THREADS) \
 	    $(OPENROAD) flow/msec_channel/8_views.tcl || exit 1; \
 	done
-	@cmp $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/views_final/msec_channel.lef && \
-	  echo "$(ECO_CHANNEL)/views_final/msec_channel.lef equals the frozen abstract"
+	@if cmp -s $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/views_final/msec_channel.lef; then \
+	  test -f $(ECO_CHANNEL)/views_final/msec_channel.eco.lef; \
+	else mv $(ECO_CHANNEL)/views_final/msec_channel.lef $(ECO_CHANNEL)/views_final/msec_channel.eco.lef; fi
+	@python3 eco/check_abstract.py $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/views_final/msec_channel.eco.lef
+	@cp $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/views_final/msec_channel.lef
+
+# The abstract check on its cases: one that fits, and two that must fail
+eco-abstract-cases:
+	@python3 eco/check_abstract.py tests/cases/eco_abstract/frozen.lef tests/cases/eco_abstract/obs_inside.lef
+	@for case in obs_outside pin_moved; do \
+	  if python3 eco/check_abstract.py tests/cases/eco_abstract/frozen.lef tests/cases/eco_abstract/$$case.lef; then \
+	    echo "eco-abstract-cases: $$case passed, but must fail"; exit 1; fi; \
+	done
+	@echo "eco-abstract-cases: all three as expected"
 
 eco-channel: eco-gds-channel eco-views-channel
