@@ -207,3 +207,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 
      - 
+   * - 14
+     - channel ECO
+     - 665a070
+     - kit-update ECO to views; sign-off of the ECO configuration passes all but record (unrecorded run)
+     - +6.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - 

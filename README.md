@@ -64,7 +64,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Static IR drop | 0.75% channel, 2.25% top | channel 0.66% (VSS), 0.47% (VDD); top 0.99% (VDD) and 0.96% (VSS) in the sign-off command's IR check, run 15 | runs/12, runs/15 |
 | Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel passes: port skew 19.1 ps, clock-pin slew 54.0 ps; top: skew 52 ps at SS, channel pins within 20.5 ps of their targets (run 15) | runs/12, runs/15 |
 | DRC and LVS | no class beyond a stock block's | channel passes both; top passes both (recorded run 15) | runs/12, runs/15 |
-| Kit update ECO | no banned cell, under 10% changed | trial on a routed channel: 0 banned left, 5.83% changed beyond the swaps; the ECO itself not run | runs/05, fb7db17 |
+| Kit update ECO | no banned cell, under 10% changed | channel: 0 banned left, 6.18% changed beyond the swaps, outline, macros and pins unchanged; setup +6.3 ps, hold +8.7 ps; its sign-off configuration passes 29 checks in an unrecorded run (not signed off); top ECO not run | runs/14 (665a070) |
 
 ## Closed and open
 
@@ -103,7 +103,8 @@ of 60 ps at TT is missed by 7.7 ps at 24 clock pins of the egress pin
 registers in both builds. Flat timing on the new netlists misses by 7.4 ps
 of setup at SS on egress outputs and 2.5 ps of hold at FF on register reads
 out of the channels, where the view-based timing passes (runs/15). Also
-open: the kit-update ECO, and the 70 ps and 25 ps setup margins that the
+open: the kit-update ECO (the channel's runs through and passes all but a
+recorded run, runs/14; the top's is not run), and the 70 ps and 25 ps setup margins that the
 plan asks for the kit update (the top keeps 4 to 5 ps, the channel
 10.3 ps). The channel is about three times the requirements' estimate of
 28,000 cells (runs/01).
