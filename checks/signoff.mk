@@ -16,55 +16,102 @@ SIGNOFF_CHECKS := signoff-channel signoff-top signoff-channel-eco signoff-top-ec
 
 .PHONY: signoff $(SIGNOFF_CHECKS) flat-timing-dev
 
+# make signoff runs a make of its own with SIGNOFF_PARALLEL jobs and -k:
+# each check starts as soon as the databases it reads are built, beside the
+# builds that are still running (the channel's sign-off and ECO while the
+# top builds, the top's sign-off and flat timing while the top's ECO runs).
 # Every check runs, even after a failure, and leaves its log in
-# build/checks/NAME.log. The summary takes a line from each log.
-signoff: final-channel final-top eco-channel eco-top
+# build/checks/NAME.log and one line in build/checks/NAME.result. A check
+# whose databases failed to build has no result line and is a FAIL. Stage
+# thread counts are those of the stage keys; SIGNOFF_JOBS is only the -j of
+# the sign-off runs, which changes no result.
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RESULTS := $(addprefix result-,$(SIGNOFF_CHECKS))
+
+.PHONY: signoff-results $(SIGNOFF_RESULTS) stage-times
+
+signoff:
 	@mkdir -p $(CHECKS_OUT)
-	@rm -f $(CHECKS_OUT)/summary.new; \
-	failed=0; \
+	@rm -f $(CHECKS_OUT)/*.result $(CHECKS_OUT)/summary.new
+	@date -u +%s > $(CHECKS_OUT)/started
+	@echo "signoff: started $$(date -u), $(SIGNOFF_PARALLEL) jobs"
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-results || true
+	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  log=$(CHECKS_OUT)/$$check.log; \
-	  echo "$$check: running, log in $$log"; \
-	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  case $$check in \
-	    floorplan-final-channel) pattern='^(PASS|FAIL) utilization' ;; \
-	    floorplan-final-top) pattern='^(PASS|FAIL) channel_gaps' ;; \
-	    flat-timing|flat-timing-eco) pattern='^flat timing:' ;; \
-	    *) pattern='' ;; \
-	  esac; \
-	  detail=$$( { [ -n "$$pattern" ] && grep -E "$$pattern" $$log; } || grep -v '^make' $$log | tail -n 1 ); \
-	  printf '%-4s %-24s %s\n' $$result $$check "$$detail" >> $(CHECKS_OUT)/summary.new; \
+	  if [ -f $(CHECKS_OUT)/$$check.result ]; then line=$$(cat $(CHECKS_OUT)/$$check.result); \
+	  else line=$$(printf '%-4s %-24s %s' FAIL $$check 'not run: a database it reads failed to build'); fi; \
+	  echo "$$line" >> $(CHECKS_OUT)/summary.new; \
+	  case $$line in PASS*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	mv $(CHECKS_OUT)/summary.new $(CHECKS_OUT)/summary.txt; \
+	$(MAKE) --no-print-directory stage-times > $(CHECKS_OUT)/stage_times.txt 2>&1 || failed=$$((failed + 1)); \
 	echo; cat $(CHECKS_OUT)/summary.txt; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed, $$(( ($$(date -u +%s) - $$(cat $(CHECKS_OUT)/started)) / 60 )) minutes"; \
 	test $$failed -eq 0
+
+signoff-results: $(SIGNOFF_RESULTS)
+
+# What each check reads, so that it starts as soon as that is built
+result-signoff-channel result-scan-shift-channel result-scan-isolation-channel \
+  result-floorplan-final-channel result-slvt-channel: final-channel
+result-signoff-top result-flat-timing result-scan-shift-top result-scan-isolation-top \
+  result-floorplan-final-top result-slvt-top: final-top
+result-signoff-channel-eco result-eco-measures-channel: eco-channel
+result-signoff-top-eco result-eco-measures-top result-flat-timing-eco: eco-top
+result-handoff: final-channel final-top eco-channel eco-top
+# The top's scan checks run the channel's again, into the same folder, so
+# they wait for it. Flat timing takes about 16 GB a session: one at a time.
+result-scan-shift-top: | result-scan-shift-channel
+result-scan-isolation-top: | result-scan-isolation-channel
+result-flat-timing-eco: | result-flat-timing
+
+$(SIGNOFF_RESULTS): result-%:
+	@mkdir -p $(CHECKS_OUT)
+	@echo "$*: running, log in $(CHECKS_OUT)/$*.log"
+	@start=$$(date -u +%s); \
+	if $(MAKE) --no-print-directory $* > $(CHECKS_OUT)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	minutes=$$(( ($$(date -u +%s) - start) / 60 )); \
+	case $* in \
+	  floorplan-final-channel) pattern='^(PASS|FAIL) utilization' ;; \
+	  floorplan-final-top) pattern='^(PASS|FAIL) channel_gaps' ;; \
+	  flat-timing|flat-timing-eco) pattern='^flat timing:' ;; \
+	  *) pattern='' ;; \
+	esac; \
+	detail=$$( { [ -n "$$pattern" ] && grep -E "$$pattern" $(CHECKS_OUT)/$*.log; } || grep -v '^make' $(CHECKS_OUT)/$*.log | tail -n 1 ); \
+	printf '%-4s %-24s %s (%s min)\n' $$result $* "$$detail" $$minutes > $(CHECKS_OUT)/$*.result; \
+	cat $(CHECKS_OUT)/$*.result
+
+# Wall time and peak memory of every stage that has a log, from the
+# /usr/bin/time files that flow/stage.sh leaves beside each log
+stage-times:
+	@sh flow/stage_times.sh $(CHANNEL)/logs $(TOP)/logs $(CHANNEL)/eco/logs $(TOP)/eco/logs
 
 # The sign-off command, a whole run at each level, recorded in
 # runs/signoff.csv for the check 'record'. Only SIGNOFF PASS passes; OPEN
 # leaves the exit status at 0.
 signoff-channel:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel.toml --record -j $(THREADS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top.toml --record -j $(THREADS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top.txt | grep -q '^SIGNOFF PASS'
 
 # The ECO databases' own configurations, recorded under their own names
 signoff-channel-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record -j $(THREADS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel_eco.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(THREADS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top_eco.txt | grep -q '^SIGNOFF PASS'
 

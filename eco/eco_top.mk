@@ -18,7 +18,9 @@ ECO_TOP_ENV = env FLOW_HOME=$(abspath $(ECO_TOP_KIT)) BUILD=$(ECO_TOP) SDC=$(TOP
 
 # The stages that route take their own thread count. It is a variable of
 # its own, because the channel's route stages key on ECO_ROUTE_THREADS.
-ECO_TOP_ROUTE_THREADS ?= 6
+# Ten threads: in make signoff these stages share the machine only with
+# the frozen top's sign-off run (-j THREADS) and flat timing.
+ECO_TOP_ROUTE_THREADS ?= 10
 
 .PHONY: eco-kit-top eco-swap-top eco-route-top eco-repair-top eco-repair-again-top eco-final-top eco-gds-top eco-top eco-measures-top
 
