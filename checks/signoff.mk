@@ -88,30 +88,31 @@ stage-times:
 	@sh flow/stage_times.sh $(CHANNEL)/logs $(TOP)/logs $(CHANNEL)/eco/logs $(TOP)/eco/logs
 
 # The sign-off command, a whole run at each level, recorded in
-# runs/signoff.csv for the check 'record'. Only SIGNOFF PASS passes; OPEN
-# leaves the exit status at 0.
+# runs/signoff.csv for the check 'record', with the release bars
+# (--release: nothing may be open). Only SIGNOFF PASS passes; OPEN leaves
+# the exit status at 0.
 signoff-channel:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top.txt | grep -q '^SIGNOFF PASS'
 
 # The ECO databases' own configurations, recorded under their own names
 signoff-channel-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel_eco.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top_eco.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top_eco.txt | grep -q '^SIGNOFF PASS'
 

@@ -331,8 +331,7 @@ run 14, made from run 12's frozen database
      - +8.7 ps
    * - Sign-off
      - SIGNOFF PASS, recorded
-     - every check but ``record`` passes in an unrecorded run, so it is not
-       signed off
+     - SIGNOFF PASS, recorded (``signoff/msec_channel_eco.toml``, 9e0dddd)
 
 The repairs of the channel's ECO buffered 4 nets, moved 48 cells from RVT
 to LVT, upsized 7, swapped pins on 6, cloned one, added 11 HB4 hold cells
