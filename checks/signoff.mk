@@ -88,31 +88,30 @@ stage-times:
 	@sh flow/stage_times.sh $(CHANNEL)/logs $(TOP)/logs $(CHANNEL)/eco/logs $(TOP)/eco/logs
 
 # The sign-off command, a whole run at each level, recorded in
-# runs/signoff.csv for the check 'record', with the release bars
-# (--release: nothing may be open). Only SIGNOFF PASS passes; OPEN leaves
-# the exit status at 0.
+# runs/signoff.csv for the check 'record'. Only SIGNOFF PASS passes; OPEN
+# leaves the exit status at 0.
 signoff-channel:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top.txt | grep -q '^SIGNOFF PASS'
 
 # The ECO databases' own configurations, recorded under their own names
 signoff-channel-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_channel_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_channel_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_channel_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_channel_eco.txt | grep -q '^SIGNOFF PASS'
 
 signoff-top-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top_eco.toml --record --release -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top_eco.txt | grep -q '^SIGNOFF PASS'
 
@@ -172,3 +171,21 @@ slvt-channel:
 
 slvt-top:
 	@env LEVEL=msec_top DATABASE=$(TOP)/6_final.odb $(OPENROAD) checks/slvt_share.tcl
+
+# The release bars (--release: nothing may stand open, and the figures are
+# compared with the recorded run), one configuration after another, each
+# into build/signoff/release-NAME. The sign-off command refuses --release
+# together with --record, so this runs after make signoff, not in it.
+RELEASE_CONFIGS := msec_channel msec_top msec_channel_eco msec_top_eco
+.PHONY: release
+release:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-$$config \
+	    > $(CHECKS_OUT)/release_$$config.txt 2>&1; \
+	  line=$$(tail -n 1 $(CHECKS_OUT)/release_$$config.txt); echo "$$config: $$line"; \
+	  case $$line in 'SIGNOFF PASS'*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "release: $$failed of $(words $(RELEASE_CONFIGS)) configurations not passed"; \
+	test $$failed -eq 0
