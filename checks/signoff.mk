@@ -24,12 +24,23 @@ SIGNOFF_CHECKS := signoff-channel signoff-top signoff-channel-eco signoff-top-ec
 # build/checks/NAME.log and one line in build/checks/NAME.result. A check
 # whose databases failed to build has no result line and is a FAIL. Stage
 # thread counts are those of the stage keys; SIGNOFF_JOBS is only the -j of
-# the sign-off runs, which changes no result.
+# the sign-off runs, which changes no result. The top ECO's sign-off ends
+# make signoff with little beside it, so it takes SIGNOFF_TOP_ECO_JOBS:
+# most of its time is DRC, 606 windows of one core each.
+#
+# The longest chain is the channel, the top, the top's ECO and the top ECO's
+# sign-off. Everything beside it (the channel's ECO and every other check)
+# runs at nice SIGNOFF_NICE, so that the chain keeps the cores where the
+# machine is full. nice changes no result.
 SIGNOFF_PARALLEL ?= 5
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_ECO_JOBS ?= 12
+SIGNOFF_NICE ?= 8
+SIGNOFF_CHAIN := signoff-top-eco flat-timing-eco
 SIGNOFF_RESULTS := $(addprefix result-,$(SIGNOFF_CHECKS))
+SIGNOFF_BUILDS := signoff-build-channel signoff-build-top signoff-build-eco-channel signoff-build-eco-top
 
-.PHONY: signoff-results $(SIGNOFF_RESULTS) stage-times
+.PHONY: signoff-results $(SIGNOFF_RESULTS) $(SIGNOFF_BUILDS) stage-times
 
 signoff:
 	@mkdir -p $(CHECKS_OUT)
@@ -52,25 +63,45 @@ signoff:
 
 signoff-results: $(SIGNOFF_RESULTS)
 
+# The four builds, each a make of its own in the order of their inputs, so
+# that no two of them build the same stage at once
+signoff-build-channel:
+	@$(MAKE) --no-print-directory final-channel
+signoff-build-top: signoff-build-channel
+	@$(MAKE) --no-print-directory final-top
+signoff-build-eco-channel: signoff-build-channel
+	@nice -n $(SIGNOFF_NICE) $(MAKE) --no-print-directory eco-channel
+signoff-build-eco-top: signoff-build-top signoff-build-eco-channel
+	@$(MAKE) --no-print-directory eco-top
+
 # What each check reads, so that it starts as soon as that is built
 result-signoff-channel result-scan-shift-channel result-scan-isolation-channel \
-  result-floorplan-final-channel result-slvt-channel: final-channel
+  result-floorplan-final-channel result-slvt-channel: signoff-build-channel
 result-signoff-top result-flat-timing result-scan-shift-top result-scan-isolation-top \
-  result-floorplan-final-top result-slvt-top: final-top
-result-signoff-channel-eco result-eco-measures-channel: eco-channel
-result-signoff-top-eco result-eco-measures-top result-flat-timing-eco: eco-top
-result-handoff: final-channel final-top eco-channel eco-top
+  result-floorplan-final-top result-slvt-top: signoff-build-top
+result-signoff-channel-eco result-eco-measures-channel: signoff-build-eco-channel
+result-signoff-top-eco result-eco-measures-top result-flat-timing-eco: signoff-build-eco-top
+result-handoff: $(SIGNOFF_BUILDS)
 # The top's scan checks run the channel's again, into the same folder, so
-# they wait for it. Flat timing takes about 16 GB a session: one at a time.
+# they wait for it. Memory (48 GB): a flat timing session takes up to 10 GB
+# and FLAT_JOBS run at once; a sign-off run's own process 7 to 10.5 GB with
+# its tools beside it; the route stages 11 to 16 GB. Two sign-off runs of
+# the top and two flat timing sessions at once ran out of memory, and the
+# kernel killed the top ECO's sign-off. So one sign-off run a level at a
+# time, and flat timing only after the top's sign-off.
 result-scan-shift-top: | result-scan-shift-channel
 result-scan-isolation-top: | result-scan-isolation-channel
+result-signoff-channel-eco: | result-signoff-channel
+result-signoff-top-eco: | result-signoff-top
+result-flat-timing: | result-signoff-top
 result-flat-timing-eco: | result-flat-timing
 
 $(SIGNOFF_RESULTS): result-%:
 	@mkdir -p $(CHECKS_OUT)
 	@echo "$*: running, log in $(CHECKS_OUT)/$*.log"
 	@start=$$(date -u +%s); \
-	if $(MAKE) --no-print-directory $* > $(CHECKS_OUT)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	if $(if $(filter $*,$(SIGNOFF_CHAIN)),,nice -n $(SIGNOFF_NICE)) $(MAKE) --no-print-directory $* \
+	    > $(CHECKS_OUT)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	minutes=$$(( ($$(date -u +%s) - start) / 60 )); \
 	case $* in \
 	  floorplan-final-channel) pattern='^(PASS|FAIL) utilization' ;; \
@@ -111,12 +142,13 @@ signoff-channel-eco:
 
 signoff-top-eco:
 	@mkdir -p $(CHECKS_OUT)
-	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(SIGNOFF_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
+	@$(SIGNOFF) run signoff/msec_top_eco.toml --record -j $(SIGNOFF_TOP_ECO_JOBS) > $(CHECKS_OUT)/signoff_msec_top_eco.txt 2>&1; \
 	  status=$$?; tail -n 20 $(CHECKS_OUT)/signoff_msec_top_eco.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/signoff_msec_top_eco.txt | grep -q '^SIGNOFF PASS'
 
 # Flat timing, one sta session for each mode and corner, FLAT_JOBS at a time.
-# A session takes about 16 GB, and 12 to 17 minutes on four threads.
+# A session of the frozen netlists (func, SS) took 9.7 GB and 7.7 minutes
+# on two threads on run 16, beside other jobs.
 # $(call flat_run,FOLDER,INPUTS)
 flat_run = rm -f $(1)/*/summary.txt; \
   printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(FLAT_JOBS) -I@ sh -c '\
