@@ -320,8 +320,8 @@ Target                    Script                          Writes and does
 current. Note that the channel's ECO stages key on their command lines,
 ``THREADS`` among them, so ``make eco-top`` with another ``THREADS`` than
 the channel's ECO had (4 in run 14) runs the channel's ECO again. The four
-stages that route take ``ECO_TOP_ROUTE_THREADS`` (default 6), a variable of
-their own for the same reason.
+stages that route take ``ECO_TOP_ROUTE_THREADS`` (default 10; 4 in the
+trial of runs/17), a variable of their own for the same reason.
 
 The stages come in another order than the channel's. The channel repaired
 on its frozen routes first and had to repair again after routing, because
@@ -382,7 +382,9 @@ and SPEF. The stages before it write the two reports that it reads,
 ``reports/6_route_counts.txt`` and ``reports/6_eco.txt``. The stages run on
 glibc's allocator. In the trial of runs/17 (4 threads) the route stage
 peaked at 8.5 GB and the first repair round at 12.1 GB, and the stages took
-1 h 39 min in all.
+1 h 39 min in all. On run 16's top (runs/18, 10 threads, beside sign-off
+runs) the route stage peaked at 12.3 GB and the second repair round at
+12.5 GB, and the stages took 1 h 45 min.
 
 The sign-off configuration is ``signoff/msec_top_eco.toml``. It includes the
 top's locked limits, names the updated Liberty and extraction rules under

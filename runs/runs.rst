@@ -240,3 +240,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 33,169
      - 
+   * - 18
+     - top ECO
+     - ebcc70b
+     - kit-update ECO of run 16's top to GDS; measures pass (7.20%); recorded sign-off of the ECO configuration: SIGNOFF PASS; flat timing on the ECO netlists 6 of 6
+     - +5.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 33,450
+     - 

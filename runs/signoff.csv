@@ -65,3 +65,25 @@ msec_top,setup_slack_ns,0.006642
 msec_top,synth_cells,20269
 msec_top,timed_endpoints,24714
 msec_top,wire_length_um,802353
+msec_top-eco,aes128_cycles_over_target,0
+msec_top-eco,aes256_cycles_over_target,0
+msec_top-eco,bench_aes128_block_cycles,5
+msec_top-eco,bench_aes256_block_cycles,7
+msec_top-eco,bench_channel_access_cycles,12.37
+msec_top-eco,bench_credit_latency_cycles,13
+msec_top-eco,bench_cycles,15277
+msec_top-eco,bench_ghash_digit_bits,32
+msec_top-eco,bench_key_install_cycles,53.62
+msec_top-eco,cell_area_um2,4823.47
+msec_top-eco,core_area_um2,292673
+msec_top-eco,die_area_um2,297945
+msec_top-eco,excepted_endpoints,372
+msec_top-eco,exceptions,18
+msec_top-eco,hold_slack_ns,0.006983
+msec_top-eco,max_delays_ns,0.9697
+msec_top-eco,period_ns,0.9697
+msec_top-eco,power_mw,458.144
+msec_top-eco,setup_slack_ns,0.005848
+msec_top-eco,synth_cells,20269
+msec_top-eco,timed_endpoints,24714
+msec_top-eco,wire_length_um,804341

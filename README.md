@@ -7,14 +7,18 @@ placed eight times around a top-level spine, each encrypt six 2.5 Gb/s
 ports; the spine distributes frames, merges the encrypted streams, keeps the
 MAC credits and expands keys.
 
-Both levels of the frozen design sign off. The channel (run 12) and the
-top (run 16, cb1a810) each give SIGNOFF PASS in a recorded whole run of
-the sign-off command, and the project's own checks pass on them: flat
-timing across the hierarchy in all six mode and corner sessions, scan
+Both levels sign off, frozen and after the kit-update ECO. The frozen
+channel (run 12) and top (run 16, cb1a810), and the ECO channel (run 14)
+and top (run 18, ebcc70b), each give SIGNOFF PASS in a recorded whole run
+of the sign-off command, and the frozen channel and top pass it again on
+the release bars (`--release`). The project's own checks pass on them: flat
+timing across the hierarchy in all six mode and corner sessions on the
+frozen and on the ECO netlists, the ECO measures at both levels, scan
 shift, scan isolation, floorplan and outline, and SLVT share. These runs
-were made stage by stage in the build folder, not yet by one `make signoff`
-from a clean checkout. The kit-update ECO of the channel signs off too
-(run 14, recorded); the top's ECO is not signed off (see Closed and open).
+were made stage by stage in the build folder. One `make signoff` from a
+clean checkout, which would make release 1.0, has not been run, and from
+the measured stage times it would take about 6 to 6.5 hours, against the
+aim of about 5 (see Closed and open, doc/release.rst).
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -45,7 +49,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF); top: setup +6.6 ps (SS), hold +4.8 ps (FF), every mode and corner (recorded sign-off runs); flat timing: setup +7.3 ps, hold +4.8 ps, 6 of 6 sessions pass | runs/12 (60f8520); runs/16 (cb1a810) |
-| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 6.6 ps; the channel's ECO took the update at +6.3 ps with 6.18% changed | runs/12, runs/16, runs/14 |
+| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 6.6 ps; the ECOs took the update at +6.3 ps (channel, 6.18% changed) and +5.8 ps (top, 7.20% changed) | runs/12, runs/16, runs/14, runs/18 |
 | AES-256 block interval | max(7, 128/D) = 7 cycles | 7 | bench `throughput`, a3d5c67 |
 | AES-128 block interval | max(5, 128/D) = 5 cycles | 5 | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
@@ -63,7 +67,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Slew, capacitance | 320 ps, Liberty limits | channel passes; top worst 310 ps at SS, no pin over | runs/12, runs/16 |
 | Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 19.1 ps, clock-pin slew 54.0 ps; top: clock-pin slew 55.7 ps, port skew 28.3 ps, skew 59.1 ps at SS | runs/12, runs/16 |
 | DRC and LVS | no class beyond a stock block's | both levels pass both | runs/12, runs/16 |
-| Kit update ECO | no banned cell, under 10% changed, sign-off | channel: 0 banned left, 6.18% changed beyond the swaps, outline, macros and pins unchanged; setup +6.3 ps, hold +8.7 ps; SIGNOFF PASS (recorded, 9e0dddd); top: see Closed and open | runs/14 |
+| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left, 6.18% changed beyond the swaps, outline, macros and pins unchanged; setup +6.3 ps, hold +8.7 ps; SIGNOFF PASS (recorded, 9e0dddd). Top: 0 banned left, 7.20% changed beyond the swaps, outline, macros and pins unchanged; setup +5.8 ps (SS), hold +7.0 ps (FF), slew worst 287 ps, IR 0.99%; SIGNOFF PASS (recorded); flat timing on the ECO netlists 6 of 6 | runs/14; runs/18 (ebcc70b) |
 
 ## Closed and open
 
@@ -87,20 +91,26 @@ output's earliest arrival, and flat timing counts the port budgets from the
 top's own registers, as sign-off does (runs/16). `make handoff` writes the
 hand-off views of every database with a manifest (doc/handoff.rst).
 
-The channel's kit-update ECO signs off (SIGNOFF PASS recorded, runs/14)
-and holds the ECO measures.
+Both kit-update ECOs sign off (SIGNOFF PASS recorded: the channel in
+runs/14, the top in runs/18) and hold the ECO measures (6.18% and 7.20%
+changed beyond the swaps, no banned cell, outline, macros and pins
+unchanged), and flat timing passes all six sessions on the ECO netlists
+(runs/18). `make handoff` writes the four hand-off sets.
 
-Open, each with its figure in signoff/pending:
+Open (the first also in signoff/pending):
 
-* The top's kit-update ECO. Its stages are written and tried on run 15's
-  database (runs/17); it has no recorded sign-off run, and the ECO
-  measures are not shown at the top.
-* One `make signoff` from a clean checkout has not been run. Each result
-  above comes from the stages and checks run one by one in the build
-  folder, with the commits named.
+* One `make signoff` from a clean checkout has not been run, so release
+  1.0 is not made (doc/release.rst). Each result above comes from the
+  stages and checks run one by one in the build folder, with the commits
+  named. `make signoff` now runs each check beside the builds that it does
+  not read, and from the measured stage times its longest chain (channel,
+  top, top ECO, top ECO sign-off) takes about 6 to 6.5 hours, against the
+  aim of about 5 and the limit of 6 (runs/18, "Run time of make signoff").
+  The stages that route the top and its ECO take 3.6 of those hours.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
   on spine hops) are not reached: the channel keeps 10.3 ps, the top
-  6.6 ps. The channel's ECO shows what the update costs (4 ps after repair).
+  6.6 ps. The ECOs show what the update costs after repair: 4 ps in the
+  channel, 0.8 ps at the top.
 * The channel is about three times the requirements' estimate of 28,000
   cells (runs/01).
 
@@ -134,10 +144,14 @@ passed) beside other jobs, against the aim of 20 minutes.
 Other targets: `make final-channel` and `make final-top` (each level to GDS
 and, for the channel, its views), `make signoff` (both levels and both
 ECO databases from a clean checkout, the sign-off command on each of the
-four configurations, the ECO measures, then the project's own checks in
-checks/: flat timing on the frozen and the ECO netlists, scan shift,
+four configurations, recorded, the ECO measures, the project's own checks
+in checks/: flat timing on the frozen and the ECO netlists, scan shift,
 utilization, gaps and SLVT share, the scan isolation proof, and `make
-handoff`; hours, outside CI, and not yet run whole), `make eco-channel` and
+handoff`, each check beside the builds that it does not read; about 6 to
+6.5 hours from the measured stage times, outside CI, and not yet run whole;
+checks/README.rst), `make release` (the release bars, `--release`, on the
+four configurations after `make signoff`), `make stage-times` (wall time
+and peak memory of every stage built), `make eco-channel` and
 `make eco-top` (the kit-update ECO of each level), `make handoff` (the
 hand-off views, doc/handoff.rst), `make eco-trial-channel` (the kit-update trial), `make -f tb/mutants/mutants.mk mutants` (the equivalent mutants' checks, about 35 minutes), `make pictures-spine` (the spine picture and the top's congestion map),
 `make place` (both levels through placement), `make model`
