@@ -11,8 +11,8 @@ FLAT_DEV_CHANNEL ?= $(CHANNEL)
 
 SIGNOFF_CHECKS := signoff-channel signoff-top signoff-channel-eco signoff-top-eco \
   eco-measures-channel eco-measures-top flat-timing flat-timing-eco scan-shift-channel scan-shift-top \
-  scan-isolation-channel scan-isolation-top floorplan-final-channel floorplan-final-top slvt-channel slvt-top \
-  handoff
+  scan-isolation-channel scan-isolation-top scan-shift-eco scan-isolation-eco \
+  floorplan-final-channel floorplan-final-top slvt-channel slvt-top handoff
 
 .PHONY: signoff $(SIGNOFF_CHECKS) flat-timing-dev
 
@@ -80,7 +80,8 @@ result-signoff-channel result-scan-shift-channel result-scan-isolation-channel \
 result-signoff-top result-flat-timing result-scan-shift-top result-scan-isolation-top \
   result-floorplan-final-top result-slvt-top: signoff-build-top
 result-signoff-channel-eco result-eco-measures-channel: signoff-build-eco-channel
-result-signoff-top-eco result-eco-measures-top result-flat-timing-eco: signoff-build-eco-top
+result-signoff-top-eco result-eco-measures-top result-flat-timing-eco \
+  result-scan-shift-eco result-scan-isolation-eco: signoff-build-eco-top
 result-handoff: $(SIGNOFF_BUILDS)
 # The top's scan checks run the channel's again, into the same folder, so
 # they wait for it. Memory (48 GB): a flat timing session takes up to 10 GB
@@ -221,3 +222,14 @@ release:
 	done; \
 	echo "release: $$failed of $(words $(RELEASE_CONFIGS)) configurations not passed"; \
 	test $$failed -eq 0
+
+# The scan shift simulation and the scan isolation proof on both ECO
+# netlists, each level in a folder of its own
+.PHONY: scan-shift-eco scan-isolation-eco
+scan-shift-eco:
+	@$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_BUILD=build/scan_shift_eco \
+	  SCAN_SHIFT_CHANNEL_NETLIST=$(CHANNEL)/eco/6_final.v SCAN_SHIFT_TOP_NETLIST=$(TOP)/eco/6_final.v
+
+scan-isolation-eco:
+	@$(MAKE) --no-print-directory scan-isolation-top SCAN_ISOLATION_BUILD=build/scan_isolation_eco \
+	  SCAN_ISOLATION_CHANNEL_NETLIST=$(CHANNEL)/eco/6_final.v SCAN_ISOLATION_TOP_NETLIST=$(TOP)/eco/6_final.v

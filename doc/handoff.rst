@@ -109,8 +109,10 @@ cells and SRAM macros among them, and at the top the eight channel
 instances. It leaves out the physical-only cells, which are the masters of
 LEF class CORE SPACER (fill and decap), CORE WELLTAP and ENDCAP, and it has
 no supply pins. It is the netlist for timing with the SPEF, for simulation
-and for equivalence. On both channel databases and run 15's top it equals
-the flow's own ``6_final.v`` with the fill and tap cells taken out. The
+and for equivalence. On both channel databases and on the frozen and ECO
+tops of runs 16 and 18 it equals the flow's own ``6_final.v`` with the
+fill, decap and tap cells taken out (instance names and masters compared:
+33,177 and 33,458 instances at the top). The
 physical netlist holds every instance of the database, fill, decap and taps
 included, with ``VDD`` and ``VSS`` on every cell, and it is the netlist for
 LVS. On run 12's channel database the two hold 99,935 and 422,011 instances
@@ -203,9 +205,8 @@ when a resolved SDC has no input delay with a reference pin, which is what
 (tests/cases/handoff_sdc) and passes only when the check rejects it. Its folder is removed whenever a step fails, so a folder with
 a manifest is always complete. ``make handoff-missing-case`` points the top
 ECO at a folder that does not exist and passes only when the set fails.
-``make signoff`` runs ``handoff`` after its checks, with the log in
-``build/checks/handoff.log``. Until the top's ECO database exists it fails
-there, unless ``HANDOFF_SETS`` names only the databases that exist.
+``make signoff`` runs ``handoff`` once all four databases are built, with
+the log in ``build/checks/handoff.log``.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +342,43 @@ channel, as the sign-off command's frozen check found in run 14. The ECO's
 Liberty models are timed against the updated Liberty and extraction, so they
 differ from the frozen ones, while the top keeps the frozen abstract.
 
-The top's ECO has not been run. There is no ``build/msec_top/eco`` and the
-flow has no stages for it yet (eco/eco.mk has only ``eco-measures-top``), so
-``make handoff`` fails on ``msec_top_eco`` until that database exists.
+The top's ECO is run 18, made from run 16's frozen database on the
+channel's ECO views and GDS (runs/18_top_kit_update_eco.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen (run 16)
+     - ECO (run 18)
+   * - Kit
+     - as installed
+     - banned cells marked dont_use, extraction rules with 10% more
+       capacitance on M1 to M7
+   * - Channels
+     - run 12's views and GDS
+     - run 14's views and GDS
+   * - Banned instances
+     - 4,290 ``SDFHx1_ASAP7_75t_L``
+     - none, each swapped for ``SDFHx2_ASAP7_75t_L``
+   * - Changes beyond the swaps
+     - 
+     - 7.20% of instances (281 added, 177 resized, 2,098 moved)
+   * - Routes
+     - run 16's
+     - run 16's, with the 15,366 nets of the swapped and moved cells
+       routed again, then the nets of two repair rounds and the final stage
+   * - Setup, SS, func (estimate)
+     - +6.6 ps
+     - +5.8 ps
+   * - Hold, FF (estimate)
+     - +4.8 ps
+     - +6.3 ps at the final stage; flat timing +7.0 ps
+   * - Sign-off
+     - SIGNOFF PASS, recorded
+     - SIGNOFF PASS, recorded (``signoff/msec_top_eco.toml``, runs/18)
+
+Ports, logic, pins, pin order and outline are those of the frozen top. An
+integrator who takes the ECO top takes the ECO channel with it: the top's
+ECO is timed only against the channel's ECO views, and its GDS holds the
+channel's ECO layout.

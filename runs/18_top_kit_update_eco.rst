@@ -198,3 +198,19 @@ took 11.3 minutes on about one thread for 44 markers in a few large tiles,
 of 22.4 minutes in all. To fit about five hours, those routes must become
 fewer or cheaper, and that tail is the first place to look. This is listed
 in signoff/pending.
+
+Scan checks on the ECO netlists
+===============================
+
+The scan shift simulation and the scan isolation proof, which ``make
+signoff`` runs on the frozen netlists, were run once by hand on both ECO
+netlists (``build/msec_channel/eco/6_final.v``, ``build/msec_top/eco/6_final.v``;
+``SCAN_SHIFT_*`` and ``SCAN_ISOLATION_*`` variables, own build folders)::
+
+    SCAN ISOLATION PASS msec_channel: 40023 outputs independent of 4 scan inputs with scan_en at 0, 120 s
+    SCAN ISOLATION PASS msec_top: 21871 outputs independent of 9 scan inputs with scan_en at 0, 83 s
+    SCAN SHIFT PASS msec_channel: 4 chains, 2679 cycles, 2 runs, 76 s
+    SCAN SHIFT PASS msec_top: 9 chains, 10520 cycles, 2 runs, 58 s
+
+``make signoff`` now runs them on the ECO netlists too (``scan-shift-eco``,
+``scan-isolation-eco``).

@@ -11,10 +11,11 @@ Both levels sign off, frozen and after the kit-update ECO. The frozen
 channel (run 12) and top (run 16, cb1a810), and the ECO channel (run 14)
 and top (run 18, ebcc70b), each give SIGNOFF PASS in a recorded whole run
 of the sign-off command, and the frozen channel and top pass it again on
-the release bars (`--release`). The project's own checks pass on them: flat
-timing across the hierarchy in all six mode and corner sessions on the
-frozen and on the ECO netlists, the ECO measures at both levels, scan
-shift, scan isolation, floorplan and outline, and SLVT share. These runs
+the release bars (`--release`). The project's own checks pass on them:
+flat timing across the hierarchy in all six mode and corner sessions on
+the frozen and on the ECO netlists, the ECO measures at both levels, scan
+shift and scan isolation (runs/18 for the ECO netlists), and,
+on the frozen databases, floorplan and outline, and SLVT share. These runs
 were made stage by stage in the build folder. One `make signoff` from a
 clean checkout, which would make release 1.0, has not been run, and from
 the measured stage times it would take about 6 to 6.5 hours, against the
