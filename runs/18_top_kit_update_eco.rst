@@ -214,3 +214,19 @@ netlists (``build/msec_channel/eco/6_final.v``, ``build/msec_top/eco/6_final.v``
 
 ``make signoff`` now runs them on the ECO netlists too (``scan-shift-eco``,
 ``scan-isolation-eco``).
+
+Release bars
+============
+
+Each configuration was run once more with ``--release`` (not recorded; the
+sign-off command refuses ``--release`` with ``--record``), the commands
+that ``make release`` now runs::
+
+    SIGNOFF PASS msec_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS msec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS msec_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS msec_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first runs of the two ECO configurations stopped when the disk filled
+(``OSError: [Errno 28]``); old scratch folders under ``build/`` were
+removed and both were run again.

@@ -1,0 +1,97 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Status: not released. Release 1.0 is made by one ``make signoff`` from a
+clean checkout of main, which builds the frozen and the ECO database of
+both levels, signs each off with a recorded run of the sign-off command,
+runs the project's own checks and the ECO measures, and writes the
+hand-off sets, followed by ``make release``, the release bars on each
+configuration. That run has not been made. Every part of it has passed on
+its own in the build folder, with the runs and commits below, and the
+commit of the release and its run of record will be written here when it
+is made.
+
+Version
+-------
+
+1.0, the frozen RTL (with the top's timing changes of 669eec2 and c9cc9bf)
+and the flow, ECO and hand-off scripts of main.
+
+Runs of record so far
+---------------------
+
+Each is a recorded run of the sign-off command (runs/signoff.csv) on a
+database built stage by stage in the build folder. Timing figures rest on
+the typical-only SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Run, commit
+     - Sign-off
+     - Release bars
+     - Setup (SS)
+     - Hold (FF)
+   * - ``msec_channel``, frozen
+     - runs/12, 60f8520 (recorded again at d09aff9)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +10.3 ps
+     - +6.9 ps
+   * - ``msec_top``, frozen
+     - runs/16, cb1a810
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +6.6 ps
+     - +4.8 ps
+   * - ``msec_channel``, ECO
+     - runs/14, 665a070 (recorded at 9e0dddd)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +6.3 ps
+     - +8.7 ps
+   * - ``msec_top``, ECO
+     - runs/18, ebcc70b
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +5.8 ps
+     - +7.0 ps
+
+The project's own checks passed on the same databases: flat timing in all
+six mode and corner sessions on the frozen netlists (runs/16) and on the
+ECO netlists (runs/18), the ECO measures at both levels (6.18% and 7.20%
+changed beyond the swaps, no banned cell, outline, macros and pins
+unchanged), scan shift, scan isolation, the floorplan checks and the SLVT
+share (runs/12, runs/16). ``make handoff RUN=18`` wrote the four hand-off
+sets (doc/handoff.rst). The release bars were run by hand on each
+configuration after its recorded run (``signoff run ... --release``, the
+commands of ``make release``), each passing: 29 checks for the frozen
+channel, 30 for the frozen top and the channel ECO, 31 for the top ECO.
+
+Signed off
+----------
+
+Both levels, frozen and ECO, each by its own recorded run of the sign-off
+command, as listed above. "Signed off" here means SIGNOFF PASS of the
+sign-off command and nothing else.
+
+Open
+----
+
+* The clean-checkout ``make signoff`` and ``make release`` that make the
+  release. From the measured stage times the longest chain of ``make
+  signoff`` takes about 6 to 6.5 hours on this machine, against an aim of
+  about 5 (runs/18, "Run time of make signoff"; signoff/pending).
+* The plan's setup margins for the kit update (70 ps in the channel, 25 ps
+  on spine hops) are not reached; the ECOs themselves show the update's
+  cost after repair (4 ps in the channel, 0.8 ps at the top).
+* The channel is about three times the requirements' estimate of 28,000
+  cells (runs/01).
+* The SRAM macros have a typical timing view only and no layout, so every
+  timing, power and IR figure is an estimate and the GDS files hold empty
+  SRAM cells (doc/handoff.rst, "Estimates").

@@ -10,8 +10,8 @@ MAC credits and expands keys.
 Both levels sign off, frozen and after the kit-update ECO. The frozen
 channel (run 12) and top (run 16, cb1a810), and the ECO channel (run 14)
 and top (run 18, ebcc70b), each give SIGNOFF PASS in a recorded whole run
-of the sign-off command, and the frozen channel and top pass it again on
-the release bars (`--release`). The project's own checks pass on them:
+of the sign-off command, and all four pass it again on the release bars
+(`--release`, runs/18). The project's own checks pass on them:
 flat timing across the hierarchy in all six mode and corner sessions on
 the frozen and on the ECO netlists, the ECO measures at both levels, scan
 shift and scan isolation (runs/18 for the ECO netlists), and,
