@@ -189,7 +189,15 @@ The chain adds up to about 382 minutes, 6.4 hours, or 6.0 with the top's
 route at run 15's time. The rebuild of the channel through placement gave
 a synthesis netlist and a placement database byte-identical to run 12's,
 so those stages repeat exactly with their pinned thread counts; the later
-stages were not built again. The stages
+stages were not built again. Two probes of the thread count: the channel
+ECO's second route stage (60 nets routed again, every other wire kept) on
+12 threads in place of 6 wrote a database byte-identical to run 14's, but
+the channel's own route stage on 14 threads in place of 8 gave the same
+global route and then 20,678 markers after the first detailed-routing pass
+where run 12 had 20,696, so it would not have repeated run 12. The thread
+counts therefore stay as the stage keys pin them, and a faster make
+signoff cannot come from more threads on the routes that are already
+built. The stages
 that route the top and its ECO take 218 of the chain's minutes (3.6 hours),
 and each runs the detailed router over the whole die. In the ECO's second
 repair round, which routed 80 nets again, the router's first two passes
