@@ -139,8 +139,8 @@ fail there. The targets run side by side, with the 15 cores split in ci.mk
 checks, 4 for the channel's). A failing target leaves the others running,
 and CI then exits non-zero without its final line. The channel's global
 placement keeps one core busy and is the longest chain. From a clean clone
-it took 18 minutes on this machine (fe936df, 1,099 s, all 8 targets
-passed) beside other jobs, against the aim of 20 minutes.
+with an empty HOME it took 13 minutes on this machine (79b44b0, 800 s, all
+8 targets passed), against the aim of 20 minutes.
 
 Other targets: `make final-channel` and `make final-top` (each level to GDS
 and, for the channel, its views), `make signoff` (both levels and both
