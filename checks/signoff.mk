@@ -55,10 +55,13 @@ signoff:
 	  echo "$$line" >> $(CHECKS_OUT)/summary.new; \
 	  case $$line in PASS*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
+	if $(MAKE) --no-print-directory stage-times > $(CHECKS_OUT)/stage_times.txt 2>&1; then result=PASS; \
+	else result=FAIL; failed=$$((failed + 1)); fi; \
+	printf '%-4s %-24s %s\n' $$result stage-times 'wall time and peak memory of every stage, build/checks/stage_times.txt' \
+	  >> $(CHECKS_OUT)/summary.new; \
 	mv $(CHECKS_OUT)/summary.new $(CHECKS_OUT)/summary.txt; \
-	$(MAKE) --no-print-directory stage-times > $(CHECKS_OUT)/stage_times.txt 2>&1 || failed=$$((failed + 1)); \
 	echo; cat $(CHECKS_OUT)/summary.txt; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed, $$(( ($$(date -u +%s) - $$(cat $(CHECKS_OUT)/started)) / 60 )) minutes"; \
+	echo "signoff: $$failed of $$(( $(words $(SIGNOFF_CHECKS)) + 1 )) checks failed, $$(( ($$(date -u +%s) - $$(cat $(CHECKS_OUT)/started)) / 60 )) minutes"; \
 	test $$failed -eq 0
 
 signoff-results: $(SIGNOFF_RESULTS)
