@@ -75,3 +75,9 @@ pictures: place-channel route-channel
 pictures-top: route-top
 	env DATABASE=$(TOP)/6_final.odb OUT=$(TOP)/picture_boxes_routed.txt $(OPENROAD) flow/picture_boxes.tcl
 	klayout -zz -r flow/picture.py -rd boxes=$(TOP)/picture_boxes_routed.txt -rd out=doc/pictures/msec_top_routed.png
+
+# The top's kit-update ECO (build/msec_top/eco), made by make eco-top
+.PHONY: pictures-top-eco
+pictures-top-eco:
+	env DATABASE=$(TOP)/eco/6_final.odb OUT=$(TOP)/eco/picture_boxes_routed.txt $(OPENROAD) flow/picture_boxes.tcl
+	klayout -zz -r flow/picture.py -rd boxes=$(TOP)/eco/picture_boxes_routed.txt -rd out=doc/pictures/msec_top_eco_routed.png

@@ -238,3 +238,12 @@ that ``make release`` now runs::
 The first runs of the two ECO configurations stopped when the disk filled
 (``OSError: [Errno 28]``); old scratch folders under ``build/`` were
 removed and both were run again.
+
+Picture
+=======
+
+``make pictures-top-eco`` draws the routed ECO top
+(doc/pictures/msec_top_eco_routed.png, units coloured, channels in grey).
+At that size it cannot be told from run 16's picture: the swaps moved
+cells by at most a few micrometres and the 281 added cells sit among the
+spine's others.

@@ -30,7 +30,9 @@ grey; the signal pins are on the bottom edge, which faces the spine.
 
 The routed top (890 x 335 um, run 16, cb1a810): the eight channels in grey,
 the spine between them. Both pictures are made by `make pictures` and
-`make pictures-top` (flow/picture.py).
+`make pictures-top` (flow/picture.py). The top's ECO (run 18, ebcc70b)
+looks the same at this size: doc/pictures/msec_top_eco_routed.png, made by
+`make pictures-top-eco`.
 
 ![spine](doc/pictures/msec_top_spine.png)
 
