@@ -244,6 +244,5 @@ Picture
 
 ``make pictures-top-eco`` draws the routed ECO top
 (doc/pictures/msec_top_eco_routed.png, units coloured, channels in grey).
-At that size it cannot be told from run 16's picture: the swaps moved
-cells by at most a few micrometres and the 281 added cells sit among the
-spine's others.
+At that size it cannot be told from run 16's picture by eye; the 2,098
+moves and 281 added cells of the measures are all inside the spine.
