@@ -33,7 +33,7 @@ SIGNOFF_CHECKS := signoff-channel signoff-top signoff-channel-eco signoff-top-ec
 # runs at nice SIGNOFF_NICE, so that the chain keeps the cores where the
 # machine is full. nice changes no result.
 SIGNOFF_PARALLEL ?= 5
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_ECO_JOBS ?= 12
 SIGNOFF_NICE ?= 8
 SIGNOFF_CHAIN := signoff-top-eco flat-timing-eco
@@ -64,7 +64,9 @@ signoff:
 	echo "signoff: $$failed of $$(( $(words $(SIGNOFF_CHECKS)) + 1 )) checks failed, $$(( ($$(date -u +%s) - $$(cat $(CHECKS_OUT)/started)) / 60 )) minutes"; \
 	test $$failed -eq 0
 
-signoff-results: $(SIGNOFF_RESULTS)
+# The builds come first, so that a build whose inputs are ready takes the
+# next free job before any check does: each of them lies on the chain.
+signoff-results: $(SIGNOFF_BUILDS) $(SIGNOFF_RESULTS)
 
 # The four builds, each a make of its own in the order of their inputs, so
 # that no two of them build the same stage at once
