@@ -106,16 +106,25 @@ if {$overflow} {
 # The router keeps every wire that is left. On a routed block it can stop
 # with DRT-1231, a pin without an access point, on a net that was not
 # touched; that net loses its wire as well and the router runs again, at
-# most three times.
+# most three times. The error that the router raises carries only its
+# number, so the router's output is also kept in a string, and the pin is
+# read from its message there. (Until this was so, the retry could never
+# find a pin: the clean-checkout make signoff of runs/19 stopped here.)
 set attempts 0
-while {[catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   incr attempts
   if {![string match *DRT-1231* $message] || $attempts > 3} {
     fail "detailed route stopped: $message"
   }
   set freed 0
-  foreach token [regexp -all -inline {[^\s'"(),]+/[^\s'"(),]+} $message] {
-    set iterm [$block findITerm [string trimright $token .]]
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set iterm [$block findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
       incr freed
