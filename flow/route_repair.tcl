@@ -165,26 +165,18 @@ proc buffer_hold_endpoints {build signal_layers clock_layers adjustment} {
 # Detailed route of a routed database after an edit
 # It can stop on DRT-1231, a pin without an access point, on a net that was
 # not touched. Those nets lose their wires too and the route runs again, at
-# most three times. The error that the router raises carries only its
-# number, so its output is kept in a string (utl::teeStringBegin) and the
-# pins are read from the messages there. Returns the router's violations.
+# most three times. Returns the router's violations.
 proc detailed_route_again {report} {
   set block [ord::get_db_block]
   set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  while {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
     incr attempts
     if {![string match *DRT-1231* $message] || $attempts > 3} {
       utl::error FLW 154 "detailed route stopped: $message"
     }
     set freed 0
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      set iterm [$block findITerm $pin]
+    foreach token [regexp -all -inline {[^\s'"(),]+/[^\s'"(),]+} $message] {
+      set iterm [$block findITerm [string trimright $token .]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
         odb::dbWire_destroy [[$iterm getNet] getWire]
         incr freed
