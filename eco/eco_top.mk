@@ -22,6 +22,12 @@ ECO_TOP_ENV = env FLOW_HOME=$(abspath $(ECO_TOP_KIT)) BUILD=$(ECO_TOP) SDC=$(TOP
 # the frozen top's sign-off run (-j THREADS) and flat timing.
 ECO_TOP_ROUTE_THREADS ?= 10
 
+# Every stage that routes runs through eco/route_retry.sh: when the
+# detailed router stops on DRT-1231, a pin without an access point, the
+# stage runs again from its input database with the nets of the pins named
+# unrouted (eco/free_pins.tcl). The wrapper sets DATABASE.
+ECO_RETRY_FILES := eco/route_retry.sh eco/free_pins.tcl
+
 .PHONY: eco-kit-top eco-swap-top eco-route-top eco-repair-top eco-repair-again-top eco-final-top eco-gds-top eco-top eco-measures-top
 
 eco-kit-top: kit-update
@@ -38,28 +44,29 @@ eco-swap-top: eco-kit-top eco-views-channel
 
 eco-route-top: eco-swap-top
 	@$(STAGE) $(ECO_TOP)/2_route.odb $(ECO_TOP)/logs/2_route.log \
-	  $(ECO_TOP_FILES) flow/route_repair.tcl eco/top_2_route.tcl $(ECO_TOP)/1_swap.odb -- \
-	  $(ECO_TOP_ENV) DATABASE=$(ECO_TOP)/1_swap.odb THREADS=$(ECO_TOP_ROUTE_THREADS) $(OPENROAD) eco/top_2_route.tcl
+	  $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl eco/top_2_route.tcl $(ECO_TOP)/1_swap.odb -- \
+	  $(ECO_TOP_ENV) THREADS=$(ECO_TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(ECO_TOP)/1_swap.odb $(ECO_TOP)/2_route_freed.odb $(OPENROAD) eco/top_2_route.tcl
 	@cat $(ECO_TOP)/reports/6_route_counts.txt
 	@head -n 18 $(ECO_TOP)/reports/2_route_timing.txt
 
 # Repair on the extracted routes, twice: the second round repairs what the
 # routes of the first left, on their extraction
-ECO_TOP_REPAIR_FILES = $(ECO_TOP_FILES) flow/route_repair.tcl flow/routed_eco.tcl eco/top_3_repair.tcl
+ECO_TOP_REPAIR_FILES = $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl eco/top_3_repair.tcl
 
 eco-repair-top: eco-route-top
 	@$(STAGE) $(ECO_TOP)/3_repair.odb $(ECO_TOP)/logs/3_repair.log \
 	  $(ECO_TOP_REPAIR_FILES) $(ECO_TOP)/2_route.odb $(ECO_TOP)/2_route.spef -- \
-	  $(ECO_TOP_ENV) DATABASE=$(ECO_TOP)/2_route.odb SPEF=$(ECO_TOP)/2_route.spef STAGE_NAME=3_repair \
-	  THREADS=$(ECO_TOP_ROUTE_THREADS) $(OPENROAD) eco/top_3_repair.tcl
+	  $(ECO_TOP_ENV) SPEF=$(ECO_TOP)/2_route.spef STAGE_NAME=3_repair THREADS=$(ECO_TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(ECO_TOP)/2_route.odb $(ECO_TOP)/3_repair_freed.odb $(OPENROAD) eco/top_3_repair.tcl
 	@cat $(ECO_TOP)/reports/3_repair.txt
 	@head -n 18 $(ECO_TOP)/reports/3_repair_timing.txt
 
 eco-repair-again-top: eco-repair-top
 	@$(STAGE) $(ECO_TOP)/4_repair.odb $(ECO_TOP)/logs/4_repair.log \
 	  $(ECO_TOP_REPAIR_FILES) $(ECO_TOP)/3_repair.odb $(ECO_TOP)/3_repair.spef -- \
-	  $(ECO_TOP_ENV) DATABASE=$(ECO_TOP)/3_repair.odb SPEF=$(ECO_TOP)/3_repair.spef STAGE_NAME=4_repair \
-	  THREADS=$(ECO_TOP_ROUTE_THREADS) $(OPENROAD) eco/top_3_repair.tcl
+	  $(ECO_TOP_ENV) SPEF=$(ECO_TOP)/3_repair.spef STAGE_NAME=4_repair THREADS=$(ECO_TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(ECO_TOP)/3_repair.odb $(ECO_TOP)/4_repair_freed.odb $(OPENROAD) eco/top_3_repair.tcl
 	@cat $(ECO_TOP)/reports/4_repair.txt
 	@head -n 18 $(ECO_TOP)/reports/4_repair_timing.txt
 
@@ -67,9 +74,9 @@ eco-repair-again-top: eco-repair-top
 # on the extracted routes, fill, the final database, netlist and SPEF
 eco-final-top: eco-repair-again-top
 	@$(STAGE) $(ECO_TOP)/6_final.odb $(ECO_TOP)/logs/6_final.log \
-	  $(ECO_TOP_FILES) flow/route_repair.tcl flow/msec_top/6_final.tcl $(ECO_TOP)/4_repair.odb $(ECO_TOP)/4_repair.spef -- \
-	  $(ECO_TOP_ENV) DATABASE=$(ECO_TOP)/4_repair.odb SPEF=$(ECO_TOP)/4_repair.spef \
-	  THREADS=$(ECO_TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_final.tcl
+	  $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/msec_top/6_final.tcl $(ECO_TOP)/4_repair.odb $(ECO_TOP)/4_repair.spef -- \
+	  $(ECO_TOP_ENV) SPEF=$(ECO_TOP)/4_repair.spef THREADS=$(ECO_TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(ECO_TOP)/4_repair.odb $(ECO_TOP)/6_final_freed.odb $(OPENROAD) flow/msec_top/6_final.tcl
 	@head -n 40 $(ECO_TOP)/reports/6_route_timing.txt
 
 eco-gds-top: eco-final-top eco-gds-channel
