@@ -92,7 +92,11 @@ eco-route-channel: eco-repair-channel
 	  $(OPENROAD) eco/3_route.tcl
 	@cat $(ECO_CHANNEL)/reports/6_route_counts.txt
 
-# Repair again on the new routes, and routing of the nets that it changed
+# Repair again on the new routes, and routing of the nets that it changed.
+# The route keeps the other nets' wires, and a kept wire can leave a pin
+# with no access point (DRT-1231): the clean-checkout make signoff of
+# runs/19 stopped on one, a scan enable pin. eco/route_retry.sh then runs
+# the stage again with the nets of the pins named unrouted.
 eco-repair-routed-channel: eco-route-channel
 	@$(STAGE) $(ECO_CHANNEL)/4_repair.odb $(ECO_CHANNEL)/logs/4_repair.log \
 	  $(ECO_KIT_FILES) eco/2_repair.tcl $(ECO_CHANNEL)/3_route.odb $(ECO_CHANNEL)/3_route.spef -- \
@@ -100,9 +104,9 @@ eco-repair-routed-channel: eco-route-channel
 	  THREADS=$(THREADS) $(OPENROAD) eco/2_repair.tcl
 	@head -n 20 $(ECO_CHANNEL)/reports/4_repair.txt
 	@$(STAGE) $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/logs/5_route.log \
-	  $(ECO_KIT_FILES) eco/3_route.tcl $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/4_repair.odb -- \
-	  $(ECO_ROUTE_ENV) DATABASE=$(ECO_CHANNEL)/4_repair.odb FROZEN_LEF=$(ECO_FROZEN_LEF) STAGE_NAME=5_route \
-	  KEEP_WIRES=1 $(OPENROAD) eco/3_route.tcl
+	  $(ECO_KIT_FILES) eco/3_route.tcl eco/route_retry.sh eco/free_pins.tcl $(ECO_FROZEN_LEF) $(ECO_CHANNEL)/4_repair.odb -- \
+	  $(ECO_ROUTE_ENV) FROZEN_LEF=$(ECO_FROZEN_LEF) STAGE_NAME=5_route KEEP_WIRES=1 \
+	  sh eco/route_retry.sh $(ECO_CHANNEL)/4_repair.odb $(ECO_CHANNEL)/5_route_freed.odb $(OPENROAD) eco/3_route.tcl
 	@cat $(ECO_CHANNEL)/reports/6_route_counts.txt
 
 # The channel's own final stage, on the updated kit: Vt swaps and hold
