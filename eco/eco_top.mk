@@ -74,7 +74,7 @@ eco-repair-again-top: eco-repair-top
 # on the extracted routes, fill, the final database, netlist and SPEF
 eco-final-top: eco-repair-again-top
 	@$(STAGE) $(ECO_TOP)/6_final.odb $(ECO_TOP)/logs/6_final.log \
-	  $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/msec_top/6_final.tcl $(ECO_TOP)/4_repair.odb $(ECO_TOP)/4_repair.spef -- \
+	  $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_final.tcl $(ECO_TOP)/4_repair.odb $(ECO_TOP)/4_repair.spef -- \
 	  $(ECO_TOP_ENV) SPEF=$(ECO_TOP)/4_repair.spef THREADS=$(ECO_TOP_ROUTE_THREADS) \
 	  sh eco/route_retry.sh $(ECO_TOP)/4_repair.odb $(ECO_TOP)/6_final_freed.odb $(OPENROAD) flow/msec_top/6_final.tcl
 	@head -n 40 $(ECO_TOP)/reports/6_route_timing.txt

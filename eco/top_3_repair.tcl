@@ -33,6 +33,7 @@ foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(SPEF)
 }
 set before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+route_unrouted_nets $build M2-M7 M5-M7 0.25
 
 # Channel clock pins
 # The swaps move the top's register mean later than the channels' clock

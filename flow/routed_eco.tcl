@@ -170,3 +170,46 @@ proc repair_routed {build signal_layers clock_layers adjustment label repair} {
   utl::info FLW 153 "$label repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [dict size $touched] nets routed again"
   return [list [llength $added] [llength $resized] [llength $moved] [dict size $touched] $violations]
 }
+
+# Nets that lost their wires for a retry of the stage
+# eco/route_retry.sh runs a stopped route stage again on a copy of its
+# input database in which the nets of the pins that the router named in
+# DRT-1231 have no wire. Those nets are routed here, at the stage's start,
+# since an incremental global route later in the stage routes only the
+# nets that it changed. On a database straight from a route no signal net
+# of two pins or more is without a wire, and this does nothing. Returns the
+# number of nets routed.
+proc route_unrouted_nets {build signal_layers clock_layers adjustment} {
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {!$unrouted} {
+    return 0
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $adjustment
+  set report $build/reports/unrouted_congestion.rpt
+  file delete $report
+  global_route -congestion_report_file $report -allow_congestion
+  if {[file exists $report]} {
+    set stream [open $report]
+    set congested [regexp -all -line {^violation type: .* congestion$} [read $stream]]
+    close $stream
+    if {$congested} {
+      utl::error FLW 157 "global route left $congested congested gcells routing the unrouted nets"
+    }
+  }
+  set violations [detailed_route_again $build/reports/unrouted_drc.rpt]
+  if {$violations} {
+    utl::error FLW 158 "$violations routing violations after routing $unrouted unrouted nets"
+  }
+  utl::warn FLW 159 "$unrouted nets without a wire routed at the stage's start"
+  return $unrouted
+}

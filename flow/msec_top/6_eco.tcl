@@ -23,6 +23,7 @@ foreach scene [sta::scenes] {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+route_unrouted_nets $build M2-M7 M5-M7 0.25
 
 # Electrical repair
 # The routed top of run 15 had 24 pins over the 320 ps slew limit at SS: long

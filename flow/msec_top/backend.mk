@@ -10,6 +10,14 @@ TOP_BACKEND = $(KIT) flow/report_common.tcl flow/msec_top/backend.tcl $(TOP_SDC)
 # Detailed routing is most of the top's run: 3 h 22 min on 8 threads (run 07)
 TOP_ROUTE_THREADS ?= 12
 
+# The stages that route a routed database again run through
+# eco/route_retry.sh: when the detailed router stops on DRT-1231, a pin
+# without an access point on a net that kept its wire, the stage runs again
+# on a copy of its input in which those nets have no wire, and routes them
+# first (route_unrouted_nets, flow/routed_eco.tcl). The clean-checkout make
+# signoff of runs/19 stopped on such a pin in 6_eco, a scan input.
+TOP_RETRY_FILES := eco/route_retry.sh eco/free_pins.tcl
+
 .PHONY: cts-top route-top gds-top final-top
 
 cts-top: place-top views-final-channel
@@ -25,13 +33,13 @@ route-top: cts-top
 	  env BUILD=$(TOP) DATABASE=$(TOP)/5_cts.odb SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) \
 	  THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
 	@$(STAGE) $(TOP)/6_eco.odb $(TOP)/logs/6_eco.log \
-	  $(TOP_BACKEND) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_eco.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
-	  env BUILD=$(TOP) DATABASE=$(TOP)/6_route.odb SPEF=$(TOP)/6_route.spef SDC=$(TOP_SDC) \
-	  CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_eco.tcl
+	  $(TOP_BACKEND) $(TOP_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_eco.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
+	  env BUILD=$(TOP) SPEF=$(TOP)/6_route.spef SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(TOP)/6_route.odb $(TOP)/6_eco_freed.odb $(OPENROAD) flow/msec_top/6_eco.tcl
 	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
-	  $(TOP_BACKEND) flow/route_repair.tcl flow/msec_top/6_final.tcl $(TOP)/6_eco.odb $(TOP)/6_eco.spef -- \
-	  env BUILD=$(TOP) DATABASE=$(TOP)/6_eco.odb SPEF=$(TOP)/6_eco.spef SDC=$(TOP_SDC) \
-	  CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_final.tcl
+	  $(TOP_BACKEND) $(TOP_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_final.tcl $(TOP)/6_eco.odb $(TOP)/6_eco.spef -- \
+	  env BUILD=$(TOP) SPEF=$(TOP)/6_eco.spef SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(TOP)/6_eco.odb $(TOP)/6_final_freed.odb $(OPENROAD) flow/msec_top/6_final.tcl
 	@cat $(TOP)/reports/6_route_timing.txt
 
 gds-top: route-top gds-channel
