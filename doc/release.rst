@@ -10,10 +10,13 @@ clean checkout of main, which builds the frozen and the ECO database of
 both levels, signs each off with a recorded run of the sign-off command,
 runs the project's own checks and the ECO measures, and writes the
 hand-off sets, followed by ``make release``, the release bars on each
-configuration. That run has not been made. Every part of it has passed on
-its own in the build folder, with the runs and commits below, and the
-commit of the release and its run of record will be written here when it
-is made.
+configuration. That run has not passed. Its first attempt, from a clean
+checkout of 6ce0ae9 (runs/19), built and signed off the channel and then
+stopped on the detailed router's DRT-1231 in the channel ECO's second
+route and in the top's repair stage; the retry for it is mended since.
+Every part of the run has passed on its own in the build folder, with the
+runs and commits below, and the commit of the release and its run of
+record will be written here when a clean run passes.
 
 Version
 -------
@@ -84,9 +87,12 @@ Open
 ----
 
 * The clean-checkout ``make signoff`` and ``make release`` that make the
-  release. From the measured stage times the longest chain of ``make
-  signoff`` takes about 6 to 6.5 hours on this machine, against an aim of
-  about 5 (runs/18, "Run time of make signoff"; signoff/pending).
+  release. The first attempt stopped on DRT-1231 (runs/19;
+  signoff/pending). From its stage times the longest chain of ``make
+  signoff`` takes about 6 hours on this machine, against an aim of about 5.
+* The detailed router does not repeat from run to run on the same threads
+  (runs/19), so the release's databases will differ from those of runs 12
+  to 18 and must sign off on their own.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
   on spine hops) are not reached; the ECOs themselves show the update's
   cost after repair (4 ps in the channel, 0.8 ps at the top).

@@ -221,9 +221,14 @@ The new routes moved setup by about 25 ps from the repair's figures (from
 script then routes only the nets that it changed (``KEEP_WIRES=1``): the
 global router routes every net without a wire and leaves the others, and
 the detailed router keeps every wire. If it stops with DRT-1231 (a pin
-without an access point) on a net that was not touched, that net loses its
-wire too and the router runs again, at most three times. Both routes stop
-on global-route overflow or on any routing violation that is left.
+without an access point) on a net that kept its wire, the second route runs
+again from the start on a copy of ``4_repair.odb`` in which the nets of the
+pins named have no wire (``eco/route_retry.sh``, ``eco/free_pins.tcl``), at
+most three times. The retry inside the stopped session that the script
+still has can't serve: the router keeps what the stopped pass did, and in
+a trial on runs/19's stop it ended with that pass's 46 markers unrepaired.
+Both routes stop on global-route overflow or on any routing violation that
+is left.
 
 Both routes hold M1 to M6 inside the frozen abstract's obstruction box,
 read from ``build/msec_channel/views_final/msec_channel.lef``, by routing
@@ -337,9 +342,11 @@ cells, a net loses its wire where it has an M1 or M2 shape, or a V1 via,
 inside the box of a swapped or moved cell. Such a wire stands where the new
 pins need access, and kept wires beside the swapped flops were what stopped
 the channel's first attempt at routing only the changed nets. The route
-stage routes every net without a wire and keeps the others, and a DRT-1231
-stop frees the nets that it names and routes again
-(``flow/route_repair.tcl``). It reads the SDC before global routing, because
+stage routes every net without a wire and keeps the others. Every stage
+that routes runs through ``eco/route_retry.sh``: a DRT-1231 stop runs the
+stage again on a copy of its input with the named pins' nets unrouted, and
+the repair stages route those nets first (``route_unrouted_nets``,
+``flow/routed_eco.tcl``). It reads the SDC before global routing, because
 the global router finds the clock nets through the SDC's clocks. Without it,
 the router found no clock net and would have routed the changed clock nets
 as signal nets.

@@ -251,3 +251,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 33,450
      - 
+   * - 19
+     - channel
+     - 6ce0ae9
+     - make signoff from a clean checkout: channel built and signed off (SIGNOFF PASS); the channel ECO and the top stopped on DRT-1231 (runs/19)
+     - +11.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 99,930
+     - 

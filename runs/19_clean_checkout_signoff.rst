@@ -1,0 +1,134 @@
+===================================================
+Run 19: make signoff from a clean checkout, stopped
+===================================================
+
+The first ``make signoff`` from a clean checkout: a fresh clone of main at
+6ce0ae9, with ``build`` linked to an empty folder, so that every stage,
+view and check ran from the committed files. It is the run that release 1.0
+needs (doc/release.rst). It did not pass: after 166 minutes it ended with
+the channel built and signed off, and both the channel's ECO and the top
+stopped in a detailed route on DRT-1231. Figures rest on the typical-only
+SRAM views, so they are estimates.
+
+What ran
+========
+
+``make signoff`` (checks/signoff.mk, 5 jobs) built the channel alone for
+its first 77 minutes, then the top and, at nice 8, the channel's ECO side
+by side, each check starting once its databases were built.
+
+==================================  ========  =======================================
+Part                                Minutes   Result
+==================================  ========  =======================================
+Channel, synthesis to views         77        built; setup +6.9 ps at SS, hold +6.9 ps
+                                              at FF in the final stage's report
+``signoff-channel``                 33        SIGNOFF PASS, 28 checks, recorded
+Channel scan shift, scan            1 each    PASS
+isolation, floorplan, SLVT
+Channel ECO                         58        stopped in its second route
+                                              (``5_route``): DRT-1231
+Top, floorplan to route             75        built: global route without
+                                              overflow, 0 markers after the
+                                              detailed route
+Top ``6_eco``                       9         stopped in its first repair's
+                                              route: DRT-1231
+Every other check                             not run: a database it reads
+                                              was not built
+==================================  ========  =======================================
+
+The sign-off command's run on this channel (``msec_channel``, recorded
+under the clone): SIGNOFF PASS with setup +11.3 ps, hold +6.9 ps, IR drop
+0.66%, port skew 19.1 ps, clock-pin slew 54.0 ps, 99,930 cells, DRC and LVS
+clean (run 12: +10.3 ps and +6.9 ps).
+
+The stop: DRT-1231
+==================
+
+Both stops are the detailed router's DRT-1231, a pin without an access
+point, in a route that keeps the wires of the nets that the stage did not
+change:
+
+* channel ECO, second route: ``u_frame_format.g_port[5].residue_q[14]$_DFF_P_/SE``,
+  a scan enable pin whose net kept its wire;
+* top, ``6_eco``, after the electrical repair: ``g_pair[2].cfg_wdata_q[8]$_DFF_P_/SI``,
+  a scan input.
+
+Runs 12 to 18 never met it. The route stages had a retry for it, which
+took the wire off the named pin's net and routed again in the same
+session, but it had never run: the router's error carries only its number
+(``DRT-1231``), not the message with the pin, so the retry found no pin and
+stopped the stage. Two trials on the stopped channel ECO's input
+(``4_repair.odb``, 6 threads):
+
+* a retry in the same session that reads the pin from the router's output
+  (``utl::teeStringBegin``; 0e13ab4): the router stopped on the same pin
+  again, the retry took that net's wire off and routed again, and ended with
+  46 markers that 60 passes did not touch, the 46 that the stopped pass had
+  left at 30% of its first pass. A retry inside the stopped session keeps
+  what the stopped pass did, so it cannot serve;
+* a new session on a copy of the input with that net's wire taken off
+  (``eco/free_pins.tcl``): no DRT-1231, and the route ended with no
+  marker after 4 passes (66 nets routed, the freed one among them).
+
+So a stopped route stage now runs again from the start, on a copy of its
+input in which the nets of the pins named have no wire (``eco/route_retry.sh``,
+at most three times), and the top's stages route such nets first
+(``route_unrouted_nets``, flow/routed_eco.tcl), since their later global
+routes are incremental. On a database straight from a route no signal net
+is without a wire (0 on runs 16 and 18's databases), so the normal path
+does not change. The wrapper is used by the channel ECO's second route,
+the top's ``6_eco`` and ``6_final`` and every route stage of the top's ECO
+(9e5d12b, add467a). The channel's own final stage still has only the
+in-session retry, since a change to its inputs would rebuild the channel
+and all that follows; the next clean run should give it the wrapper too.
+
+Repeatability
+=============
+
+The channel's synthesis, floorplan, grid, placement and clock tree gave
+files byte-identical to run 12's. Its detailed route, on the same 8 threads
+and the same inputs, did not: after the first pass it had 20,683 markers
+where run 12 had 20,696, and the first difference is at 30% of that pass.
+The detailed router therefore does not repeat from run to run even at a
+pinned thread count, and no stage after a route repeats an earlier run.
+The claim of runs/18 that the stages repeat exactly with their pinned
+thread counts holds only up to the first detailed route. Every clean run
+is a new set of databases and must sign off on its own; the thread counts
+stay pinned all the same, as they change the result.
+
+The channel routed this time closes like run 12 (setup +11.3 ps against
++10.3 ps, hold +6.9 ps in both), and the top after its route read setup
+-28.8 ps and hold -23.9 ps on extracted parasitics before its repairs
+(run 16: -29.8 and -14.2 ps).
+
+Run time
+========
+
+======================================  ========  ========
+Stage                                   Run 19    Runs 12 to 18
+======================================  ========  ========
+Channel synthesis to GDS and views      77        93
+Top floorplan and grid                  1.0       1.2
+Top placement and report                6.4       9.6
+Top clock tree                          8.3       12.7
+Top route (12 threads)                  59.1      54.0
+======================================  ========  ========
+
+The top's route spent 18 minutes in two passes on about one thread for 7
+markers (its fourth and fifth passes, 9.0 and 8.9 minutes), and would have
+taken about 45 minutes without them. CI ran at nice 10 beside the
+channel's first hour.
+
+Adding the next stages to those measured, and runs 16 and 18's times for
+the stages this run did not reach (the top's repair and final stages 59
+minutes, its ECO 105, the top ECO's sign-off 47), the chain comes to about
+77 + 75 + 59 + 105 + 47 = 363 minutes, about 6 hours, against the aim of
+about 5 and the limit of 6.
+
+What it means
+=============
+
+No ``make signoff`` from a clean checkout has passed, so release 1.0 is not
+made, and the item stays in signoff/pending. The runs of record stay runs
+12, 14, 16 and 18, each signed off on its own (README). The next clean run
+starts from the head of main with the retry in place.

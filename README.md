@@ -16,10 +16,15 @@ flat timing across the hierarchy in all six mode and corner sessions on
 the frozen and on the ECO netlists, the ECO measures at both levels, scan
 shift and scan isolation (runs/18 for the ECO netlists), and,
 on the frozen databases, floorplan and outline, and SLVT share. These runs
-were made stage by stage in the build folder. One `make signoff` from a
-clean checkout, which would make release 1.0, has not been run, and from
-the measured stage times it would take about 6 to 6.5 hours, against the
-aim of about 5 (see Closed and open, doc/release.rst).
+were made stage by stage in the build folder. The first `make signoff`
+from a clean checkout (runs/19, 6ce0ae9), which would make release 1.0,
+did not pass: it built the channel and signed it off (SIGNOFF PASS,
+setup +11.3 ps), then stopped on the detailed router's DRT-1231 in the
+channel ECO's second route and in the top's repair stage, whose retry
+could never read the pin. The retry now runs such a stage again from its
+input with the named nets unrouted (see Closed and open, doc/release.rst).
+So the design is not signed off from one clean-checkout run, and release
+1.0 is not made.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -102,14 +107,26 @@ unchanged), and flat timing passes all six sessions on the ECO netlists
 
 Open (the first also in signoff/pending):
 
-* One `make signoff` from a clean checkout has not been run, so release
-  1.0 is not made (doc/release.rst). Each result above comes from the
-  stages and checks run one by one in the build folder, with the commits
-  named. `make signoff` now runs each check beside the builds that it does
-  not read, and from the measured stage times its longest chain (channel,
-  top, top ECO, top ECO sign-off) takes about 6 to 6.5 hours, against the
-  aim of about 5 and the limit of 6 (runs/18, "Run time of make signoff").
-  The stages that route the top and its ECO take 3.6 of those hours.
+* No `make signoff` from a clean checkout has passed, so release 1.0 is
+  not made (doc/release.rst). Each result above comes from the stages and
+  checks run one by one in the build folder, with the commits named. The
+  first clean-checkout run (runs/19, 6ce0ae9) built the channel in 77
+  minutes and signed it off, and stopped after 166 minutes on DRT-1231, a
+  pin without an access point, in two routes that keep the untouched nets'
+  wires (the channel ECO's second route, the top's `6_eco`). Runs 12 to 18
+  never met it, and the retry that the scripts had for it could never read
+  the pin, since the router's error carries only its number. A stopped
+  route stage now runs again on a copy of its input with the named nets
+  unrouted (`eco/route_retry.sh`); on the channel ECO's stopped input that
+  routed with no marker (runs/19). The channel's own final stage still has
+  only the old retry. From this run's stage times a whole `make signoff`
+  takes about 6 hours, against the aim of about 5 and the limit of 6; the
+  top's route spent 18 of its 59 minutes on about one thread for 7
+  markers.
+* The detailed router does not repeat from run to run even on pinned
+  threads (runs/19: the channel's first detailed pass gave 20,683 markers
+  where run 12 gave 20,696), so a clean run builds new databases that must
+  sign off on their own.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
   on spine hops) are not reached: the channel keeps 10.3 ps, the top
   6.6 ps. The ECOs show what the update costs after repair: 4 ps in the
@@ -151,9 +168,9 @@ ECO databases from a clean checkout, the sign-off command on each of the
 four configurations, recorded, the ECO measures, the project's own checks
 in checks/: flat timing on the frozen and the ECO netlists, scan shift,
 utilization, gaps and SLVT share, the scan isolation proof, and `make
-handoff`, each check beside the builds that it does not read; about 6 to
-6.5 hours from the measured stage times, outside CI, and not yet run whole;
-checks/README.rst), `make release` (the release bars, `--release`, on the
+handoff`, each check beside the builds that it does not read; about 6
+hours from the measured stage times, outside CI; its first run from a clean
+checkout stopped on DRT-1231, runs/19; checks/README.rst), `make release` (the release bars, `--release`, on the
 four configurations after `make signoff`), `make stage-times` (wall time
 and peak memory of every stage built), `make eco-channel` and
 `make eco-top` (the kit-update ECO of each level), `make handoff` (the
