@@ -125,6 +125,44 @@ minutes, its ECO 105, the top ECO's sign-off 47), the chain comes to about
 77 + 75 + 59 + 105 + 47 = 363 minutes, about 6 hours, against the aim of
 about 5 and the limit of 6.
 
+Completion in the same folder
+=============================
+
+With the retry mended, the stopped builds went on by hand in the same
+folder (``make eco-channel`` and ``make final-top`` from 3a5a4fc, 9e5d12b and
+add467a pulled into the clone; every stage before the stops stayed current
+by its key), and the checks that read them through their ``result-``
+targets. This is not a clean-checkout run, and its figures are not the
+release's.
+
+Channel ECO. Its first route ran again (34.5 minutes; the stop had cut the
+repair after it), and its second route stopped on DRT-1231 at the same scan
+enable pin as before: the stop is a property of what the repair changes
+next to that flop, not chance. The wrapper's second attempt, on a copy
+with that net unrouted, routed with no marker; the stage took 31.6 minutes
+in all, of which about 13 went to the stopped attempt and its in-session
+retry. The final stage: setup +5.1 ps at SS, hold +8.3 ps at FF. ECO
+measures: PASS (6.18%: 6,376 of 103,153 instances changed beyond 9,649
+swaps, no banned cell). The sign-off command's run
+(``msec_channel-eco``, recorded under the clone, 31 minutes): SIGNOFF PASS,
+29 checks, setup +6.9 ps, hold +8.3 ps, IR drop 0.68%, clock-pin slew
+41.6 ps, port skew 17.5 ps, 99,950 cells, DRC and LVS clean (run 14: +6.3
+and +8.7 ps).
+
+Top. ``6_eco`` stopped on DRT-1231 at ``g_pair[2].cfg_wdata_q[8]$_DFF_P_/SI``
+again. Its second attempt routed that net first (``route_unrouted_nets``:
+88 markers after the first pass, 0 after the fifth, 30 minutes, most of it
+on one thread), repaired, and stopped at the next register of the same
+bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. A third attempt, with both nets unrouted, was
+started; a top that needs three attempts of 30 to 45 minutes in one stage
+leaves no room for the rest of the chain in a session.
+
+Each DRT-1231 stop in this run is on a scan pin (SE or SI) of a flop
+beside cells that a repair inserted or moved, on a net that kept its
+wire. Taking the nets of such neighbours off before the route, rather than
+after a stop, would save each attempt's 30 to 45 minutes; that is the next
+change to make, and it was not made here.
+
 What it means
 =============
 
