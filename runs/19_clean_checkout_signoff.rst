@@ -140,8 +140,8 @@ repair after it), and its second route stopped on DRT-1231 at the same scan
 enable pin as before: the stop is a property of what the repair changes
 next to that flop, not chance. The wrapper's second attempt, on a copy
 with that net unrouted, routed with no marker; the stage took 31.6 minutes
-in all, of which about 13 went to the stopped attempt and its in-session
-retry. The final stage: setup +5.1 ps at SS, hold +8.3 ps at FF. ECO
+in all, about half of it in the stopped attempt and its in-session retry
+(pin access alone takes 5 minutes an attempt). The final stage: setup +5.1 ps at SS, hold +8.3 ps at FF. ECO
 measures: PASS (6.18%: 6,376 of 103,153 instances changed beyond 9,649
 swaps, no banned cell). The sign-off command's run
 (``msec_channel-eco``, recorded under the clone, 31 minutes): SIGNOFF PASS,
@@ -157,11 +157,16 @@ bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. A third attempt, with both nets 
 started; a top that needs three attempts of 30 to 45 minutes in one stage
 leaves no room for the rest of the chain in a session.
 
-Each DRT-1231 stop in this run is on a scan pin (SE or SI) of a flop
-beside cells that a repair inserted or moved, on a net that kept its
-wire. Taking the nets of such neighbours off before the route, rather than
-after a stop, would save each attempt's 30 to 45 minutes; that is the next
-change to make, and it was not made here.
+Each DRT-1231 stop in this run is on a scan pin (SE or SI) of a swapped or
+scan flop, on a net that kept its wire, in a route that keeps the wires of
+the nets that its stage did not change. Its cause is not found. It is not a
+new neighbour: around the channel's pin (2 um either side, one row up and
+down) the cells, their places and the wires of their nets are the same in
+the first route's database and in the repair's. The SE net is long (38
+pins); a plausible reading, not shown, is that the router tears it up for
+a marker elsewhere and then finds no access point at this flop with the
+kept wires around it. Each retry costs the stage 30 to 45 minutes, so the
+next change should avoid the stop, not only recover from it.
 
 What it means
 =============
