@@ -104,37 +104,12 @@ if {$overflow} {
 
 # Detailed route
 # The router keeps every wire that is left. On a routed block it can stop
-# with DRT-1231, a pin without an access point, on a net that was not
-# touched; that net loses its wire as well and the router runs again, at
-# most three times. The error that the router raises carries only its
-# number, so the router's output is also kept in a string, and the pin is
-# read from its message there. (Until this was so, the retry could never
-# find a pin: the clean-checkout make signoff of runs/19 stopped here.)
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr attempts
-  if {![string match *DRT-1231* $message] || $attempts > 3} {
-    fail "detailed route stopped: $message"
-  }
-  set freed 0
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr freed
-    }
-  }
-  if {!$freed} {
-    fail "detailed route stopped on a pin that names no routed net: $message"
-  }
-  utl::warn FLW 142 "DRT-1231: $freed nets lose their wires, routing again"
-}
+# with DRT-1231, a pin without an access point, on a net that kept its
+# wire; the stage then stops, and eco/route_retry.sh runs it again on a
+# copy of its input with the named pins' nets unrouted. A retry inside the
+# stopped session can't serve: the router keeps what the stopped pass did,
+# and in a trial on runs/19's stop it ended with that pass's 46 markers.
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 set route_violations [drt::detailed_route_num_drvs]
 set stream [open $build/reports/6_route_counts.txt w]
 puts $stream "global route overflow     $overflow"

@@ -224,9 +224,12 @@ the detailed router keeps every wire. If it stops with DRT-1231 (a pin
 without an access point) on a net that kept its wire, the second route runs
 again from the start on a copy of ``4_repair.odb`` in which the nets of the
 pins named have no wire (``eco/route_retry.sh``, ``eco/free_pins.tcl``), at
-most three times. The retry inside the stopped session that the script
-still has can't serve: the router keeps what the stopped pass did, and in
-a trial on runs/19's stop it ended with that pass's 46 markers unrepaired.
+most three times. A retry inside the stopped session can't serve: the
+router keeps what the stopped pass did, and in a trial on runs/19's stop it
+ended with that pass's 46 markers unrepaired, so the script stops on
+DRT-1231 and leaves the retry to the wrapper. The channel's final stage,
+frozen and ECO, runs through the wrapper as well, and routes the nets that
+a retry unrouted first (``route_unrouted_nets``).
 Both routes stop on global-route overflow or on any routing violation that
 is left.
 

@@ -116,9 +116,10 @@ eco-repair-routed-channel: eco-route-channel
 # repair's first report stopped on a broken SWIG object (run 14).
 eco-final-channel: eco-repair-routed-channel
 	@$(STAGE) $(ECO_CHANNEL)/6_final.odb $(ECO_CHANNEL)/logs/6_final.log \
-	  $(ECO_KIT_FILES) flow/msec_channel/6_final.tcl $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/5_route.spef -- \
-	  $(ECO_ENV) DATABASE=$(ECO_CHANNEL)/5_route.odb SPEF=$(ECO_CHANNEL)/5_route.spef THREADS=$(THREADS) \
-	  $(OPENROAD) flow/msec_channel/6_final.tcl
+	  $(ECO_KIT_FILES) eco/route_retry.sh eco/free_pins.tcl flow/route_repair.tcl flow/routed_eco.tcl \
+	  flow/msec_channel/6_final.tcl $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/5_route.spef -- \
+	  $(ECO_ENV) SPEF=$(ECO_CHANNEL)/5_route.spef THREADS=$(THREADS) \
+	  sh eco/route_retry.sh $(ECO_CHANNEL)/5_route.odb $(ECO_CHANNEL)/6_final_freed.odb $(OPENROAD) flow/msec_channel/6_final.tcl
 	@head -n 40 $(ECO_CHANNEL)/reports/6_route_timing.txt
 
 eco-gds-channel: eco-final-channel

@@ -20,9 +20,10 @@ route-channel: cts-channel
 	  env BUILD=$(CHANNEL) DATABASE=$(CHANNEL)/5_cts.odb SDC=$(CHANNEL_SDC) THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) flow/msec_channel/6_route.tcl
 	@$(STAGE) $(CHANNEL)/6_final.odb $(CHANNEL)/logs/6_final.log \
-	  $(CHANNEL_BACKEND) flow/route_repair.tcl flow/msec_channel/6_final.tcl $(CHANNEL)/6_route.odb $(CHANNEL)/6_route.spef -- \
-	  env BUILD=$(CHANNEL) DATABASE=$(CHANNEL)/6_route.odb SPEF=$(CHANNEL)/6_route.spef SDC=$(CHANNEL_SDC) \
-	  THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/msec_channel/6_final.tcl
+	  $(CHANNEL_BACKEND) eco/route_retry.sh eco/free_pins.tcl flow/route_repair.tcl flow/routed_eco.tcl \
+	  flow/msec_channel/6_final.tcl $(CHANNEL)/6_route.odb $(CHANNEL)/6_route.spef -- \
+	  env BUILD=$(CHANNEL) SPEF=$(CHANNEL)/6_route.spef SDC=$(CHANNEL_SDC) THREADS=$(ROUTE_THREADS) \
+	  sh eco/route_retry.sh $(CHANNEL)/6_route.odb $(CHANNEL)/6_final_freed.odb $(OPENROAD) flow/msec_channel/6_final.tcl
 	@cat $(CHANNEL)/reports/6_route_timing.txt
 
 gds-channel: route-channel

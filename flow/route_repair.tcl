@@ -163,29 +163,12 @@ proc buffer_hold_endpoints {build signal_layers clock_layers adjustment} {
 }
 
 # Detailed route of a routed database after an edit
-# It can stop on DRT-1231, a pin without an access point, on a net that was
-# not touched. Those nets lose their wires too and the route runs again, at
-# most three times. Returns the router's violations.
+# It can stop on DRT-1231, a pin without an access point, on a net that kept
+# its wire. The stage then stops, and eco/route_retry.sh runs it again on a
+# copy of its input with the named pins' nets unrouted: a retry inside the
+# stopped session keeps what the stopped pass did (runs/19). Returns the
+# router's violations.
 proc detailed_route_again {report} {
-  set block [ord::get_db_block]
-  set attempts 0
-  while {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
-    incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 3} {
-      utl::error FLW 154 "detailed route stopped: $message"
-    }
-    set freed 0
-    foreach token [regexp -all -inline {[^\s'"(),]+/[^\s'"(),]+} $message] {
-      set iterm [$block findITerm [string trimright $token .]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr freed
-      }
-    }
-    if {!$freed} {
-      utl::error FLW 155 "detailed route stopped on a pin of no routed net: $message"
-    }
-    utl::warn FLW 156 "DRT-1231: $freed nets lose their wires, routing again"
-  }
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   return [drt::detailed_route_num_drvs]
 }

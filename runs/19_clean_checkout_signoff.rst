@@ -78,9 +78,19 @@ routes are incremental. On a database straight from a route no signal net
 is without a wire (0 on runs 16 and 18's databases), so the normal path
 does not change. The wrapper is used by the channel ECO's second route,
 the top's ``6_eco`` and ``6_final`` and every route stage of the top's ECO
-(9e5d12b, add467a). The channel's own final stage still has only the
-in-session retry, since a change to its inputs would rebuild the channel
-and all that follows; the next clean run should give it the wrapper too.
+(9e5d12b, add467a). After this run's builds, the channel's final stage
+(frozen and ECO) got the wrapper too, and the in-session retries were
+taken out of ``flow/route_repair.tcl`` and ``eco/3_route.tcl``, so that a
+stop reaches the wrapper at once; a change to the channel's final stage
+during the run would have rebuilt the channel and all that follows, so
+these changes were not in this run's builds. A trial of the channel's
+final stage with them, on this run's routed channel (8 threads, in a
+folder of its own): it found no net without a wire, added 3 hold buffers
+and routed their 4 nets with no marker left (5 after the first pass), and
+wrote the final database, netlist, DEF and SPEF; it then stopped in its
+report for want of the route stage's counts file, which the trial's folder
+did not have. The changed normal path thus runs; a stop and retry in this
+stage has not been seen.
 
 Repeatability
 =============
@@ -153,9 +163,14 @@ Top. ``6_eco`` stopped on DRT-1231 at ``g_pair[2].cfg_wdata_q[8]$_DFF_P_/SI``
 again. Its second attempt routed that net first (``route_unrouted_nets``:
 88 markers after the first pass, 0 after the fifth, 30 minutes, most of it
 on one thread), repaired, and stopped at the next register of the same
-bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. A third attempt, with both nets unrouted, was
-started; a top that needs three attempts of 30 to 45 minutes in one stage
-leaves no room for the rest of the chain in a session.
+bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. The third attempt stopped at a third,
+``g_pair[2].cfg_addr_q[9]$_DFF_P_/SI``, and a fourth, the last that the
+wrapper allows, was started with the three nets unrouted. All three pins
+are scan inputs of configuration registers of the same pair stage,
+``g_pair[2]``, so the stops cluster there. A top that needs several
+attempts of 30 to 45 minutes in one stage leaves no room for the rest of
+the chain in a session: the retry recovers the channel, but for the top it
+is not a fix.
 
 Each DRT-1231 stop in this run is on a scan pin (SE or SI) of a swapped or
 scan flop, on a net that kept its wire, in a route that keeps the wires of

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. kit.tcl]
 source [file join [file dirname [info script]] .. report_common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. route_repair.tcl]
+source [file join [file dirname [info script]] .. routed_eco.tcl]
 set build $::env(BUILD)
 
 add_scenes {FF TT}
@@ -23,6 +24,7 @@ foreach scene [sta::scenes] {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+route_unrouted_nets $build M2-M6 M4-M6 0.25
 
 # Setup by Vt swaps
 # Paths under 5 ps of setup take LVT cells where hold keeps 8 ps. A swap

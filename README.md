@@ -117,9 +117,9 @@ Open (the first also in signoff/pending):
   never met it, and the retry that the scripts had for it could never read
   the pin, since the router's error carries only its number. A stopped
   route stage now runs again on a copy of its input with the named nets
-  unrouted (`eco/route_retry.sh`); on the channel ECO's stopped input that
-  routed with no marker (runs/19). The channel's own final stage still has
-  only the old retry. From this run's stage times a whole `make signoff`
+  unrouted (`eco/route_retry.sh`), at both levels; on the channel ECO's
+  stopped input that routed with no marker (runs/19). Its cause is not
+  found, and each retry costs a stage 30 to 45 minutes. From this run's stage times a whole `make signoff`
   takes about 6 hours, against the aim of about 5 and the limit of 6; the
   top's route spent 18 of its 59 minutes on about one thread for 7
   markers.
