@@ -168,9 +168,10 @@ bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. The third attempt stopped at a t
 wrapper allows, was started with the three nets unrouted. All three pins
 are scan inputs of configuration registers of the same pair stage,
 ``g_pair[2]``: three ``SDFHx1`` flops in R0 at the same x (627.0 um) in
-three of four neighbouring rows, each SI driven by a hold buffer, with the
-SI pin at the cell's left edge, where the routed database has a 0 to
-1.1 um gap or an abutting buffer or inverter. The repair's own database,
+three of four neighbouring rows, each SI driven by a hold buffer. The SI pin
+is a short M2 shape 0.47 to 0.59 um from the cell's left edge, near its
+bottom (the kit's LEF); on the left the routed database has a 0 to 1.1 um
+gap or an abutting buffer or inverter. The repair's own database,
 with its new cells, is not kept by a stopped stage, so whether the repair
 filled those gaps was not seen. A top that needs several
 attempts of 30 to 45 minutes in one stage leaves no room for the rest of
