@@ -30,7 +30,7 @@ Channel ECO                         58        stopped in its second route
 Top, floorplan to route             75        built: global route without
                                               overflow, 0 markers after the
                                               detailed route
-Top ``6_eco``                       9         stopped in its first repair's
+Top ``6_eco``                       13        stopped in its first repair's
                                               route: DRT-1231
 Every other check                             not run: a database it reads
                                               was not built
@@ -147,12 +147,12 @@ release's.
 
 Channel ECO. Its first route ran again (34.5 minutes; the stop had cut the
 repair after it), and its second route stopped on DRT-1231 at the same scan
-enable pin as before: the stop is a property of what the repair changes
-next to that flop, not chance. The wrapper's second attempt, on a copy
+enable pin as before, after a new first route and repair: the stop is
+not chance. The wrapper's second attempt, on a copy
 with that net unrouted, routed with no marker; the stage took 31.6 minutes
 in all, about half of it in the stopped attempt and its in-session retry
-(pin access alone takes 5 minutes an attempt). The final stage: setup +5.1 ps at SS, hold +8.3 ps at FF. ECO
-measures: PASS (6.18%: 6,376 of 103,153 instances changed beyond 9,649
+(pin access alone takes 5 minutes an attempt). The final stage: setup
++5.1 ps at SS, hold +8.3 ps at FF. ECO measures: PASS (6.18%: 6,376 of 103,153 instances changed beyond 9,649
 swaps, no banned cell). The sign-off command's run
 (``msec_channel-eco``, recorded under the clone, 31 minutes): SIGNOFF PASS,
 29 checks, setup +6.9 ps, hold +8.3 ps, IR drop 0.68%, clock-pin slew
