@@ -171,9 +171,11 @@ are scan inputs of configuration registers of the same pair stage,
 three of four neighbouring rows, each SI driven by a hold buffer. The SI pin
 is a short M2 shape 0.47 to 0.59 um from the cell's left edge, near its
 bottom (the kit's LEF); on the left the routed database has a 0 to 1.1 um
-gap or an abutting buffer or inverter. The repair's own database,
-with its new cells, is not kept by a stopped stage, so whether the repair
-filled those gaps was not seen. A top that needs several
+gap or an abutting buffer or inverter. A stopped stage keeps no
+database, so ``6_eco``'s electrical repair was run once more on the same
+input up to its global route, and its database written there: in those
+four rows, from 624 to 630 um, every cell and place is the same before and
+after the repair. The repair does not fill those gaps. A top that needs several
 attempts of 30 to 45 minutes in one stage leaves no room for the rest of
 the chain in a session: the retry recovers the channel, but for the top it
 is not a fix.
@@ -181,9 +183,10 @@ is not a fix.
 Each DRT-1231 stop in this run is on a scan pin (SE or SI) of a swapped or
 scan flop, on a net that kept its wire, in a route that keeps the wires of
 the nets that its stage did not change. Its cause is not found. It is not a
-new neighbour: around the channel's pin (2 um either side, one row up and
-down) the cells, their places and the wires of their nets are the same in
-the first route's database and in the repair's. The SE net is long (38
+new neighbour at either level: around the channel's pin (2 um either side,
+one row up and down) the cells, their places and the wires of their nets
+are the same in the first route's database and in the repair's, and the
+top's flops keep theirs as well. The SE net is long (38
 pins); a plausible reading, not shown, is that the router tears it up for
 a marker elsewhere and then finds no access point at this flop with the
 kept wires around it. Each retry costs the stage 30 to 45 minutes, so the
