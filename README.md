@@ -117,12 +117,15 @@ Open (the first also in signoff/pending):
   never met it, and the retry that the scripts had for it could never read
   the pin, since the router's error carries only its number. A stopped
   route stage now runs again on a copy of its input with the named nets
-  unrouted (`eco/route_retry.sh`), at both levels; on the channel ECO's
-  stopped input that routed with no marker (runs/19). Its cause is not
-  found, and each retry costs a stage 30 to 45 minutes. From this run's stage times a whole `make signoff`
-  takes about 6 hours, against the aim of about 5 and the limit of 6; the
-  top's route spent 18 of its 59 minutes on about one thread for 7
-  markers.
+  unrouted (`eco/route_retry.sh`), at both levels. Carried on by hand in
+  the same folder, that recovered the channel's ECO, which then gave
+  SIGNOFF PASS (setup +6.9 ps, hold +8.3 ps, measures 6.18%), but the
+  top's `6_eco` stopped again at a second and a third scan input of the
+  same pair stage, each retry costing 30 to 45 minutes. The cause is not
+  found; it is not a new neighbour cell. From this run's stage times a
+  whole `make signoff` takes about 6 hours without any retry, against the
+  aim of about 5 and the limit of 6; the top's route spent 18 of its 59
+  minutes on about one thread for 7 markers.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
   where run 12 gave 20,696), so a clean run builds new databases that must
