@@ -186,10 +186,13 @@ the nets that its stage did not change. Its cause is not found. It is not a
 new neighbour at either level: around the channel's pin (2 um either side,
 one row up and down) the cells, their places and the wires of their nets
 are the same in the first route's database and in the repair's, and the
-top's flops keep theirs as well. The SE net is long (38
-pins); a plausible reading, not shown, is that the router tears it up for
-a marker elsewhere and then finds no access point at this flop with the
-kept wires around it. Each retry costs the stage 30 to 45 minutes, so the
+top's flops keep theirs as well. Nor is it the pin access
+step that the second route leaves out when it keeps wires: the same route
+on the stopped channel ECO's input with ``pin_access`` called before the
+global route, as the first route does, stopped on the same pin. The SE
+net is long (38 pins); a plausible reading, not shown, is that the router
+tears it up for a marker elsewhere and then finds no access point at this
+flop with the kept wires around it. Each retry costs the stage 30 to 45 minutes, so the
 next change should avoid the stop, not only recover from it.
 
 What it means
