@@ -90,7 +90,8 @@ Open
   release. The first attempt stopped on DRT-1231 (runs/19;
   signoff/pending); carried on by hand, the retry recovered the channel's
   ECO, which signed off, but the top's repair stage stopped again at
-  further scan inputs of one pair stage. From its stage times the longest chain of ``make
+  further scan inputs of one pair stage and went through only at its
+  fourth attempt. From its stage times the longest chain of ``make
   signoff`` takes about 6 hours on this machine, against an aim of about 5.
 * The detailed router does not repeat from run to run on the same threads
   (runs/19), so the release's databases will differ from those of runs 12

@@ -164,8 +164,13 @@ again. Its second attempt routed that net first (``route_unrouted_nets``:
 88 markers after the first pass, 0 after the fifth, 30 minutes, most of it
 on one thread), repaired, and stopped at the next register of the same
 bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. The third attempt stopped at a third,
-``g_pair[2].cfg_addr_q[9]$_DFF_P_/SI``, and a fourth, the last that the
-wrapper allows, was started with the three nets unrouted. All three pins
+``g_pair[2].cfg_addr_q[9]$_DFF_P_/SI``, and the fourth, the last that the
+wrapper allows, with the three nets unrouted, went through: the
+electrical repair added 102 cells and routed 204 nets again with no
+marker left, and setup (+68.7 ps at SS on the repair's estimate) needed
+no repair. The stage took 2 h 18 min in all, against 28 minutes in run
+16. The top's final stage was then started; it and the top's sign-off,
+ECO and checks are not part of this record. All three pins
 are scan inputs of configuration registers of the same pair stage,
 ``g_pair[2]``: three ``SDFHx1`` flops in R0 at the same x (627.0 um) in
 three of four neighbouring rows, each SI driven by a hold buffer. The SI pin

@@ -121,7 +121,8 @@ Open (the first also in signoff/pending):
   the same folder, that recovered the channel's ECO, which then gave
   SIGNOFF PASS (setup +6.9 ps, hold +8.3 ps, measures 6.18%), but the
   top's `6_eco` stopped again at a second and a third scan input of the
-  same pair stage, each retry costing 30 to 45 minutes. The cause is not
+  same pair stage and went through only at its fourth attempt, taking
+  2 h 18 min against 28 minutes in run 16. The cause is not
   found; it is not a new neighbour cell. From this run's stage times a
   whole `make signoff` takes about 6 hours without any retry, against the
   aim of about 5 and the limit of 6; the top's route spent 18 of its 59
