@@ -167,8 +167,8 @@ bank, ``g_pair[2].cfg_wdata_q[22]$_DFF_P_/SI``. The third attempt stopped at a t
 ``g_pair[2].cfg_addr_q[9]$_DFF_P_/SI``, and the fourth, the last that the
 wrapper allows, with the three nets unrouted, went through: the
 electrical repair added 102 cells and routed 204 nets again with no
-marker left, and setup (+68.7 ps at SS on the repair's estimate) needed
-no repair. The stage took 2 h 18 min in all, against 28 minutes in run
+marker left; worst setup then read +68.7 ps, with the rerouted nets
+not yet extracted (as in run 16, +71.3 ps), so no setup repair ran. The stage took 2 h 18 min in all, against 28 minutes in run
 16. The top's final stage was then started; it and the top's sign-off,
 ECO and checks are not part of this record. All three pins
 are scan inputs of configuration registers of the same pair stage,
