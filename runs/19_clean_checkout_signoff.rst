@@ -200,6 +200,37 @@ tears it up for a marker elsewhere and then finds no access point at this
 flop with the kept wires around it. Each retry costs the stage 30 to 45 minutes, so the
 next change should avoid the stop, not only recover from it.
 
+Report excerpts
+===============
+
+``build/checks/summary.txt`` of the clean-checkout run (the first five of
+its 20 lines, then the count)::
+
+    PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (33 min)
+    FAIL signoff-top              not run: a database it reads failed to build
+    FAIL signoff-channel-eco      not run: a database it reads failed to build
+    FAIL signoff-top-eco          not run: a database it reads failed to build
+    FAIL eco-measures-channel     not run: a database it reads failed to build
+    signoff: 15 of 20 checks failed, 166 minutes
+
+The channel ECO's final stage, completed by hand
+(``reports/6_route_timing.txt``, first lines)::
+
+    scene      setup ps       TNS ps      hold ps  hold TNS ps
+    ss              5.1          0.0         36.5          0.0
+    ff            178.1          0.0          8.3          0.0
+    tt            118.2          0.0         21.2          0.0
+
+and its checks::
+
+    PASS eco-measures-channel     ECO measures: all passed (0 min)
+    PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record (31 min)
+
+Picture: ``make pictures``' routed-channel picture drawn from this run's
+channel (flow/picture.py on its ``6_final.odb``) is byte-identical to
+doc/pictures/msec_channel_routed.png of run 12, since it draws the units'
+placement, which this run repeated exactly; no new picture is committed.
+
 What it means
 =============
 

@@ -262,3 +262,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 99,930
      - 
+   * - 19
+     - channel ECO
+     - 9e5d12b
+     - the stopped channel ECO of the clean-checkout run, carried on by hand in its folder with the DRT-1231 retry: measures pass (6.18%), SIGNOFF PASS; the top's 6_eco went through at its fourth attempt, not signed off (runs/19)
+     - +6.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 99,950
+     - 

@@ -118,8 +118,9 @@ Open (the first also in signoff/pending):
   the pin, since the router's error carries only its number. A stopped
   route stage now runs again on a copy of its input with the named nets
   unrouted (`eco/route_retry.sh`), at both levels. Carried on by hand in
-  the same folder, that recovered the channel's ECO, which then gave
-  SIGNOFF PASS (setup +6.9 ps, hold +8.3 ps, measures 6.18%), but the
+  the same folder (9e5d12b, add467a), that recovered the channel's ECO,
+  which then gave SIGNOFF PASS (runs/19: setup +6.9 ps, hold +8.3 ps,
+  measures 6.18%), but the
   top's `6_eco` stopped again at a second and a third scan input of the
   same pair stage and went through only at its fourth attempt, taking
   2 h 18 min against 28 minutes in run 16. The cause is not
