@@ -12,17 +12,13 @@ design_settings
 foreach name [dict keys $banned] {
   set_dont_use [get_lib_cells -quiet */$name]
 }
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
-# Parasitics
+# Parasitics and constraints
 # Before routing, every net carries its frozen wire, extracted with the
 # updated rules in the swap stage, also where the swaps took the wire away.
-# After routing, every net carries its new wire.
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $spef
-}
+# After routing, every net carries its new wire. The SDC is read between
+# two reads of the SPEF, as in sign-off (kit.tcl).
+read_sdc_extracted $sdc $spef
 proc scene_slacks {} {
   set slacks {}
   foreach name [sta::scenes] {

@@ -16,22 +16,18 @@ foreach name [dict keys $banned] {
 }
 check_channel_abstract $::env(CHANNEL_VIEWS)/msec_channel.lef
 set insertion [channel_insertion $::env(CHANNEL_VIEWS)]
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
-# Parasitics
+# Parasitics and constraints
 # Every net carries its extracted wire. The placement estimate is set up
 # first and the SPEF read over it, so that a net that the repair changes is
 # estimated again from placement. With the SPEF alone such a net kept no
 # wire at all, and in the first trial the repair's +5.1 ps of setup at SS
 # read -71.6 ps once extracted (runs/17). A net that a repair move touches
 # and then restores keeps the estimate, which reads long routed nets short,
-# so the repair runs a second time on the routes of the first.
+# so the repair runs a second time on the routes of the first. The SDC is
+# read between two reads of the SPEF, as in sign-off (kit.tcl).
 estimate_parasitics -placement
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(SPEF)
-}
+read_sdc_extracted $sdc $::env(SPEF)
 set before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 route_unrouted_nets $build M2-M7 M5-M7 0.25
 

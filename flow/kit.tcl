@@ -58,3 +58,28 @@ proc design_settings {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Constraints on extracted wires
+# The SDC's at_mean_arrival (the sign-off command's sdc.tcl) picks the port
+# budgets' reference register while read_sdc runs, from the clock arrivals
+# timed at that moment. Read ahead of the SPEF, it picked from unannotated
+# wires: on run 20's routed top the register it took sat 7 ps after the
+# mean clock arrival at FF once extracted, so the flow read +6.0 ps of hold
+# on ing_data[84] where sign-off read -0.9. Sign-off reads the SPEF, then
+# the SDC, then the SPEF again, since nets reduced before the SDC's set_load
+# do not see it; each scene here does the same. With every scene loaded the
+# register is the one nearest the mean at all corners at once, which on
+# that database read the two worst port paths 0.5 ps (hold, FF) and 2.8 ps
+# (setup, SS) more pessimistic than sign-off's one corner a session.
+# A stage that repairs on an extracted database reads its constraints here.
+proc read_sdc_extracted {sdc spef} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+}

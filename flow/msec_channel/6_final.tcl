@@ -9,9 +9,6 @@ set build $::env(BUILD)
 add_scenes {FF TT}
 read_db $::env(DATABASE)
 design_settings
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set block [ord::get_db_block]
 
@@ -19,9 +16,7 @@ set block [ord::get_db_block]
 # Detailed routing moved slack from the global-route estimate by up to 8 ps
 # of setup and 22 ps of hold (runs 12 and 13), mostly through the clock
 # wires. The last misses are mended here on the route stage's extraction.
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(SPEF)
-}
+read_sdc_extracted $::env(SDC) $::env(SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 route_unrouted_nets $build M2-M6 M4-M6 0.25

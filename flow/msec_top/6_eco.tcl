@@ -11,16 +11,11 @@ read_db $::env(DATABASE)
 design_settings
 check_channel_abstract $::env(CHANNEL_VIEWS)/msec_channel.lef
 set insertion [channel_insertion $::env(CHANNEL_VIEWS)]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
 # Extracted timing of the routed database
 define_process_corner -ext_model_index 0 X
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(SPEF)
-}
+read_sdc_extracted $::env(SDC) $::env(SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 route_unrouted_nets $build M2-M7 M5-M7 0.25
