@@ -93,11 +93,17 @@ result-handoff: $(SIGNOFF_BUILDS)
 # and FLAT_JOBS run at once; a sign-off run's own process 7 to 10.5 GB with
 # its tools beside it; the route stages 11 to 16 GB. Two sign-off runs of
 # the top and two flat timing sessions at once ran out of memory, and the
-# kernel killed the top ECO's sign-off. So one sign-off run a level at a
-# time, and flat timing only after the top's sign-off.
+# kernel killed the top ECO's sign-off. In run 21 the channel ECO's
+# sign-off ran beside the top's and the top ECO's route, and the kernel
+# killed the channel ECO's (its process held 9.2 GB); four minutes later
+# the top's held 7.7 GB with a 12.4 GB yosys proof beside it, and the route
+# 7.8 GB. So one sign-off run at a time over both levels, in the
+# order channel, channel ECO, top, top ECO, and flat timing only after the
+# top's sign-off.
 result-scan-shift-top: | result-scan-shift-channel
 result-scan-isolation-top: | result-scan-isolation-channel
 result-signoff-channel-eco: | result-signoff-channel
+result-signoff-top: | result-signoff-channel-eco
 result-signoff-top-eco: | result-signoff-top
 result-flat-timing: | result-signoff-top
 result-flat-timing-eco: | result-flat-timing
