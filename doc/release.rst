@@ -17,7 +17,10 @@ route and in the top's repair stage. Its cause is removed (runs/20,
 dd61ec8). The second attempt, from a clean checkout of dd61ec8 (runs/20),
 met no DRT-1231 and signed off the channel and the channel ECO, and
 stopped in the top's final stage on a hold endpoint whose hold cell would
-have left 1.6 ps of setup; that is mended in 549ee6e.
+have left 1.6 ps of setup; that is mended in 549ee6e. The third, from a
+clean checkout of 1508094 (runs/21), signed off the frozen channel and the
+frozen top, but the kernel killed the channel ECO's sign-off for memory;
+``make signoff`` now runs one sign-off at a time (d3e88a0).
 Every part of the run has passed on its own in the build folder, with the
 runs and commits below, and the commit of the release and its run of
 record will be written here when a clean run passes.
@@ -100,9 +103,12 @@ Open
   inputs (runs/20). The second attempt (runs/20) stopped in the top's
   final stage on a hold endpoint with no hold cell that kept 5 ps of
   setup, mended in 549ee6e. Carried on by hand, its top then missed
-  sign-off slack by under 1 ps on port paths, read against port-budget
-  reference registers other than the flow's (runs/20); not yet mended. From its stage times the longest chain of ``make
-  signoff`` takes about 6 hours on this machine, against an aim of about 5.
+  sign-off slack by under 1 ps on port paths: the flow picked the port
+  budgets' reference register before reading the SPEF, mended in 1508094
+  (runs/21). The third attempt (runs/21) signed off the frozen channel
+  (+10.3/+7.2 ps) and the frozen top (+5.5/+4.7 ps) from a clean checkout,
+  and lost the channel ECO's sign-off to the kernel's memory killer; one
+  sign-off at a time since d3e88a0, not yet shown by a run.
 * The detailed router does not repeat from run to run on the same threads
   (runs/19), so the release's databases will differ from those of runs 12
   to 18 and must sign off on their own.

@@ -317,3 +317,36 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 
+   * - 21
+     - channel
+     - 1508094
+     - third make signoff from a clean checkout (port budgets' reference register picked after the SPEF): channel built in 64 minutes, SIGNOFF PASS (recorded in the clone), lock passed (runs/21)
+     - +10.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 99,930
+     - 
+   * - 21
+     - top
+     - 1508094
+     - the same run: the top built by minute 148, SIGNOFF PASS (recorded in the clone), the first from a clean checkout; flow's final report +6.0/+4.7 ps (runs/21)
+     - +5.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 33,269
+     - 
+   * - 21
+     - channel ECO
+     - 1508094
+     - the same run: built, measures pass; its sign-off was killed by the kernel for memory beside the top's sign-off and the top ECO's route (runs/21)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 

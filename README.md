@@ -24,10 +24,17 @@ channel ECO's second route and in the top's repair stage. The cause is
 found and removed (runs/20): wires with a cut end on a pin at a gcell line
 are routed again before such a route. The second clean-checkout run
 (runs/20, dd61ec8) met no DRT-1231 and signed off the channel and its ECO
-again, but the top's final stage stopped on a hold endpoint where a hold
-cell would have left 1.6 ps of setup; such hold cells now go on the short
-path's own branch (549ee6e). Until a clean-checkout run passes whole, the
-design is not signed off from one run, and release 1.0 is not made.
+again, but the top's final stage stopped on a hold endpoint (mended in
+549ee6e), and the top carried on by hand missed sign-off slack by under
+1 ps on port paths. The flow had picked the port budgets' reference
+register before reading the extracted wires; it now reads them first, as
+the sign-off command does (runs/21, 1508094). The third clean-checkout run
+(runs/21, 1508094) signed off the frozen channel and, for the first time
+from a clean checkout, the frozen top (SIGNOFF PASS, setup +5.5 ps, hold
++4.7 ps), but the kernel killed the channel ECO's sign-off for memory, so
+it does not pass whole either; make signoff now runs one sign-off at a
+time (d3e88a0). Until a clean-checkout run passes whole, the design is not
+signed off from one run, and release 1.0 is not made.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -59,7 +66,7 @@ rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF); top: setup +6.6 ps (SS), hold +4.8 ps (FF), every mode and corner (recorded sign-off runs); flat timing: setup +7.3 ps, hold +4.8 ps, 6 of 6 sessions pass | runs/12 (60f8520); runs/16 (cb1a810) |
+| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF); top: setup +6.6 ps (SS), hold +4.8 ps (FF), every mode and corner (recorded sign-off runs); flat timing: setup +7.3 ps, hold +4.8 ps, 6 of 6 sessions pass. From a clean checkout: channel +10.3/+7.2 ps, top +5.5/+4.7 ps, each SIGNOFF PASS (the run as a whole failed, see below) | runs/12 (60f8520); runs/16 (cb1a810); runs/21 (1508094) |
 | Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 6.6 ps; the ECOs took the update at +6.3 ps (channel, 6.18% changed) and +5.8 ps (top, 7.20% changed) | runs/12, runs/16, runs/14, runs/18 |
 | AES-256 block interval | max(7, 128/D) = 7 cycles | 7 | bench `throughput`, a3d5c67 |
 | AES-128 block interval | max(5, 128/D) = 5 cycles | 5 | bench `throughput`, a3d5c67 |
@@ -145,16 +152,27 @@ Open (the first also in signoff/pending):
   by hand on that run's database, the stage gave setup +5.3 ps and hold
   +6.0 ps, but the sign-off command on that top (not recorded) failed
   `slack` by 0.18 ps of setup on one egress output and 0.91 ps of hold on
-  15 ingress inputs at FF, with every other check passing. The flow reads
-  port paths against a reference register for the port budgets that it
-  chooses once, before the SPEF, for all corners; the sign-off command
-  chooses one at each corner after its SPEF, and the clock path that each
-  shares with a port's register differs (7 ps on the worst hold path).
-  That is not mended yet. The top ECO on that top, also by hand, routed
-  with no DRT-1231, held the ECO measures (6.80% changed beyond 4,348
-  swaps) and reached +8.5/+6.0 ps in its final stage's report; its
-  sign-off was not run. A third clean run is needed. From the stage times it takes
-  about 5.5 to 6 hours, against the aim of about 5 and the limit of 6.
+  15 ingress inputs at FF, with every other check passing. The cause
+  (runs/21): the SDC's `at_mean_arrival` picks the port budgets' reference
+  register while the SDC is read, and the flow read the SDC before the
+  SPEF, so it picked from unannotated wires a register that, once
+  extracted, sat 7 ps after the mean at FF. (runs/20 had put this down to
+  shared clock paths; the common-path credit on those paths is 0.) The
+  stages that repair on extracted wires now read the SPEF, the SDC and the
+  SPEF again, as the sign-off command does (1508094). The fixed final stage
+  on run 20's database read +5.27/+6.10 ps, and the sign-off command's
+  timing checks on the result read +5.272/+6.095 ps. The third
+  clean-checkout run (runs/21, 1508094) built the channel in 64 minutes
+  and signed it off (SIGNOFF PASS, +10.3/+7.2 ps), built the top by minute
+  148 and signed it off (SIGNOFF PASS, setup +5.5 ps, hold +4.7 ps, IR
+  0.99%, DRC and LVS clean), and passed every scan, floorplan and SLVT
+  check of both levels and the channel's ECO measures. It fails all the
+  same: the channel ECO's sign-off, beside the top's sign-off and the top
+  ECO's route, was killed by the kernel for memory after 17 minutes.
+  make signoff now runs one sign-off at a time over both levels
+  (d3e88a0), which no run has shown yet. The run's top ECO, flat timing and
+  hand-off were still running when this was written.
+  A fourth clean run is needed.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
   where run 12 gave 20,696), so a clean run builds new databases that must
@@ -205,8 +223,9 @@ in checks/: flat timing on the frozen and the ECO netlists, scan shift,
 utilization, gaps and SLVT share, the scan isolation proof, and `make
 handoff`, each check beside the builds that it does not read; about 6
 hours from the measured stage times, outside CI; its first run from a clean
-checkout stopped on DRT-1231, runs/19, whose cause runs/20 removes, and
-the second in the top's final stage, runs/20; checks/README.rst), `make release` (the release bars, `--release`, on the
+checkout stopped on DRT-1231, runs/19, whose cause runs/20 removes, the
+second in the top's final stage, runs/20, and the third lost the channel
+ECO's sign-off to memory, runs/21; checks/README.rst), `make release` (the release bars, `--release`, on the
 four configurations after `make signoff`), `make stage-times` (wall time
 and peak memory of every stage built), `make eco-channel` and
 `make eco-top` (the kit-update ECO of each level), `make handoff` (the
