@@ -132,9 +132,18 @@ Top, synthesis to GDS               64-148    built (``6_route`` 33.1, ``6_eco``
 Top scan shift, scan isolation,     148-158   PASS
 floorplan (gaps 8.64 um), SLVT
 Top ECO                             148-      ``1_swap`` 0.2, ``2_route`` 24.5
-                                              (no DRT-1231); its repair rounds,
-                                              final stage and sign-off were still
-                                              running when this was written
+                                              (no DRT-1231), repair 29.1 and 25.5,
+                                              final 27.9, built by minute 249;
+                                              final stage report +9.3 ps setup
+                                              (SS), +6.5 ps hold (FF)
+``flat-timing`` (frozen)            214-236   PASS, 6 of 6 sessions: setup +5.5 ps
+                                              (func SS), hold +4.7 ps (func FF),
+                                              the sign-off command's figures
+Top ECO measures, scan shift and    249-256   PASS
+scan isolation on the ECO netlist
+``handoff``                         252-256   PASS, four sets
+``signoff-top-eco``,                249-      running when this was written
+``flat-timing-eco``
 ==================================  ========  =======================================
 
 The frozen top signs off from a clean checkout for the first time, and the
@@ -154,8 +163,8 @@ top                synthesis 0.2, floorplan 0.1, grid 0.9, placement 7.2,
                    14.0 (9.2), GDS 0.6
 channel ECO        swaps 0.7, repair 6.2, route 40.3 (13.1), repair 6.3,
                    route 14.2 (12.7), final 5.8, GDS 0.3, views 1.3 to 1.4
-top ECO            swaps 0.2, route 24.5 (11.7), repair 29.1 (15.1); the
-                   rest was running when this was written
+top ECO            swaps 0.2, route 24.5 (11.7), repair 29.1 (15.1),
+                   repair 25.5 (12.2), final 27.9 (10.1), GDS 0.6
 =================  ==========================================================
 
 No route stopped on DRT-1231: every route stage's wrapper made one attempt.

@@ -170,8 +170,11 @@ Open (the first also in signoff/pending):
   same: the channel ECO's sign-off, beside the top's sign-off and the top
   ECO's route, was killed by the kernel for memory after 17 minutes.
   make signoff now runs one sign-off at a time over both levels
-  (d3e88a0), which no run has shown yet. The run's top ECO, flat timing and
-  hand-off were still running when this was written.
+  (d3e88a0), which no run has shown yet. The same run's flat timing passed 6
+  of 6 sessions on the frozen netlists (+5.5/+4.7 ps), and its top ECO
+  routed with no DRT-1231, reached +9.3/+6.5 ps in its final stage and
+  held the ECO measures; its scan checks and `make handoff` passed. The
+  top ECO's sign-off and flat timing were still running at this writing.
   A fourth clean run is needed.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
