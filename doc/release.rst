@@ -108,7 +108,10 @@ Open
   (runs/21). The third attempt (runs/21) signed off the frozen channel
   (+10.3/+7.2 ps) and the frozen top (+5.5/+4.7 ps) from a clean checkout,
   and lost the channel ECO's sign-off to the kernel's memory killer; one
-  sign-off at a time since d3e88a0, not yet shown by a run.
+  sign-off at a time since d3e88a0, not yet shown by a run. Its top ECO
+  failed sign-off on the clock-pin slew of three registers on one leaf
+  net (65.3 ps at TT against 60), which is not yet mended. It took 288
+  minutes in all.
 * The detailed router does not repeat from run to run on the same threads
   (runs/19), so the release's databases will differ from those of runs 12
   to 18 and must sign off on their own.

@@ -49,14 +49,14 @@ sign-off command's arrivals agree; only the order differed.
 
 The two worst port paths on that database:
 
-================================================  ==============  =============
-Reading                                           hold FF         setup SS
-                                                  ``ing_data[84]``  ``egr_data[49]``
-================================================  ==============  =============
-flow's order, SDC then SPEF (the stage's)         +6.0            +5.8
-SPEF, SDC, SPEF, all scenes (the fix)             -0.4            -3.0
-sign-off command, one corner a session            -0.9            -0.2
-================================================  ==============  =============
+=================================================  =================  ==================
+Reading                                            hold FF            setup SS
+                                                   ``ing_data[84]``   ``egr_data[49]``
+=================================================  =================  ==================
+flow's order, SDC then SPEF (the stage's)          +6.0               +5.8
+SPEF, SDC, SPEF, all scenes (the fix)              -0.4               -3.0
+sign-off command, one corner a session             -0.9               -0.2
+=================================================  =================  ==================
 
 runs/20 put the difference down to the clock path that each reference
 register shares with the port registers. That was wrong: the common-path
@@ -115,7 +115,7 @@ Channel, synthesis to views         0-64      built (route 24.7, final stage 11.
                                               19.1 ps, clock-pin slew 54.0 ps;
                                               ``lock`` passed (run 20's clone could
                                               not run it)
-Channel scan shift, scan isolation, 64-70     PASS
+Channel scan shift and isolation,   64-70     PASS
 floorplan, SLVT share
 Channel ECO, swaps to views         64-136    built; ECO measures PASS
 ``signoff-channel-eco``             141-158   FAIL: the kernel killed it for memory
@@ -129,7 +129,7 @@ Top, synthesis to GDS               64-148    built (``6_route`` 33.1, ``6_eco``
                                               +4.7 ps (FF), worst slew 299 ps, IR
                                               0.99%, port skew 32.7 ps, clock-pin
                                               slew 55.8 ps, DRC and LVS pass
-Top scan shift, scan isolation,     148-158   PASS
+Top scan shift and isolation,       148-158   PASS
 floorplan (gaps 8.64 um), SLVT
 Top ECO                             148-      ``1_swap`` 0.2, ``2_route`` 24.5
                                               (no DRT-1231), repair 29.1 and 25.5,
@@ -140,10 +140,19 @@ Top ECO                             148-      ``1_swap`` 0.2, ``2_route`` 24.5
                                               (func SS), hold +4.7 ps (func FF),
                                               the sign-off command's figures
 Top ECO measures, scan shift and    249-256   PASS
-scan isolation on the ECO netlist
+isolation on the ECO netlist
 ``handoff``                         252-256   PASS, four sets
-``signoff-top-eco``,                249-      running when this was written
-``flat-timing-eco``
+``flat-timing-eco``                 249-273   PASS, 6 of 6 sessions on the ECO
+                                              netlists
+``signoff-top-eco``                 249-282   SIGNOFF FAIL, recorded in the clone:
+                                              28 checks pass (setup +8.0 ps, hold
+                                              +6.4 ps, DRC, LVS, IR, frozen);
+                                              ``clocks`` fails, 3 register clock
+                                              pins at 65.3 ps at TT (limit 60);
+                                              ``levels`` fails, since no run of its
+                                              own judged the channel ECO's GDS
+                                              (the killed sign-off)
+``make signoff`` as a whole         288       2 of 20 checks failed
 ==================================  ========  =======================================
 
 The frozen top signs off from a clean checkout for the first time, and the
@@ -173,6 +182,22 @@ The routed top of this run is runs/21_top_routed.png (flow/picture.py, as
 ``make pictures-top``). At this size it looks as run 16's and run 20's do:
 the eight channels in grey and the spine between them.
 
+The top ECO's clock-pin slew
+============================
+
+The three pins are registers of ``u_key_expand`` (``older_q[26]`` the
+worst) on the leaf net ``clknet_leaf_32_core_clk_regs`` (34 registers,
+x = 450 to 492 um). Read at TT on the sign-off command's SPEF, that leaf
+gave 50.9 ps in the frozen top, driven by a BUFx16f with 36 loads, and
+65.3 ps in the ECO, driven by a BUFx24 with 34. The ECO's first repair
+round found 4 pins over its 55 ps floor on the old wires, upsized one leaf
+driver to BUFx24 and added one repeater; its second round, on the first
+round's routes, found one pin and added one repeater. Nothing in the ECO
+reads register clock-pin slew after the last route (the final stage and
+the stage reports do not), so the miss first shows in the sign-off run.
+Which route raised this leaf from under 55 ps to 65 ps was not found in
+this session. Run 18's top ECO, on run 16's top, kept 50.5 ps.
+
 Memory
 ======
 
@@ -185,3 +210,13 @@ route 7.8 GB. make signoff now runs one sign-off at a time over both levels
 ends before the top's in every run so far, and the top ECO's build takes
 longer than one sign-off, so the longest chain should not grow; that is
 not yet shown by a run.
+
+Run time
+========
+
+``make signoff`` ended after 288 minutes (4 h 48 min), within the aim of
+about five hours: the longest chain was the channel (64), the top (84),
+the top ECO (101) and the top ECO's sign-off (33). With the channel ECO's
+sign-off before the top's (d3e88a0), the top's sign-off would have started
+about 40 minutes later and ended before the top ECO was built, so the
+chain would not grow; no run has shown it yet.

@@ -350,3 +350,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 
      - 
+   * - 21
+     - top ECO
+     - 1508094
+     - the same run: built with no DRT-1231, measures pass, flat timing 6/6; SIGNOFF FAIL (recorded in the clone) on clocks (3 register clock pins at 65.3 ps at TT on one leaf net) and levels (the channel ECO's sign-off killed); the run took 288 minutes (runs/21)
+     - +8.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 
+     - 

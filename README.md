@@ -32,8 +32,9 @@ the sign-off command does (runs/21, 1508094). The third clean-checkout run
 (runs/21, 1508094) signed off the frozen channel and, for the first time
 from a clean checkout, the frozen top (SIGNOFF PASS, setup +5.5 ps, hold
 +4.7 ps), but the kernel killed the channel ECO's sign-off for memory, so
-it does not pass whole either; make signoff now runs one sign-off at a
-time (d3e88a0). Until a clean-checkout run passes whole, the design is not
+it does not pass whole either (make signoff now runs one sign-off at a
+time, d3e88a0), and the top ECO's sign-off failed on the clock-pin slew
+of three registers (65.3 ps against 60). Until a clean-checkout run passes whole, the design is not
 signed off from one run, and release 1.0 is not made.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
@@ -173,8 +174,15 @@ Open (the first also in signoff/pending):
   (d3e88a0), which no run has shown yet. The same run's flat timing passed 6
   of 6 sessions on the frozen netlists (+5.5/+4.7 ps), and its top ECO
   routed with no DRT-1231, reached +9.3/+6.5 ps in its final stage and
-  held the ECO measures; its scan checks and `make handoff` passed. The
-  top ECO's sign-off and flat timing were still running at this writing.
+  held the ECO measures; its scan checks, flat timing on the ECO
+  netlists (6 of 6) and `make handoff` passed. The whole run took 288
+  minutes, within the aim of about five hours. The top ECO's sign-off
+  failed `clocks`: three `u_key_expand` registers on one leaf net read
+  65.3 ps of clock-pin slew at TT (limit 60; 50.9 ps on the frozen top),
+  after the ECO's clock-slew repair had upsized that leaf's driver, and
+  no ECO stage reads clock-pin slew after the last route. It failed
+  `levels` too, because the channel ECO's sign-off was killed. Its
+  setup (+8.0 ps) and hold (+6.4 ps) passed (runs/21).
   A fourth clean run is needed.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
