@@ -220,3 +220,40 @@ the top ECO (101) and the top ECO's sign-off (33). With the channel ECO's
 sign-off before the top's (d3e88a0), the top's sign-off would have started
 about 40 minutes later and ended before the top ECO was built, so the
 chain would not grow; no run has shown it yet.
+
+Report excerpts
+===============
+
+``make signoff`` of 1508094 (build/checks/summary.txt in the clone), cut to
+the first 100 characters::
+
+    PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed; not applicable: frozen, antenna,
+    PASS signoff-top              SIGNOFF PASS msec_top: 29 passed; not applicable: frozen, antenna, reb
+    FAIL signoff-channel-eco      Killed (17 min)
+    FAIL signoff-top-eco          SIGNOFF FAIL msec_top-eco (not signed off): 28 passed; failed: clocks,
+    PASS eco-measures-channel     ECO measures: all passed (0 min)
+    PASS eco-measures-top         ECO measures: all passed (0 min)
+    PASS flat-timing              flat timing: 0 of 6 mode and corner sessions failed (22 min)
+    PASS flat-timing-eco          flat timing: 0 of 6 mode and corner sessions failed (24 min)
+    PASS scan-shift-channel       SCAN SHIFT PASS msec_channel: 4 chains, 2679 cycles, 2 runs, 85 s (1 m
+    PASS scan-shift-top           SCAN SHIFT PASS msec_top: 9 chains, 10520 cycles, 2 runs, 124 s (3 min
+    PASS scan-isolation-channel   SCAN ISOLATION PASS msec_channel: 40023 outputs independent of 4 scan 
+    PASS scan-isolation-top       SCAN ISOLATION PASS msec_top: 21871 outputs independent of 9 scan inpu
+    PASS scan-shift-eco           SCAN SHIFT PASS msec_top: 9 chains, 10520 cycles, 2 runs, 72 s (3 min)
+    PASS scan-isolation-eco       SCAN ISOLATION PASS msec_top: 21871 outputs independent of 9 scan inpu
+    PASS floorplan-final-channel  PASS utilization            55.7% of the core at the floorplan (56 +- 
+    PASS floorplan-final-top      PASS channel_gaps           widest gap 8.640 um (at most 10) (0 min)
+    PASS slvt-channel             PASS msec_channel slvt_share  0.00% SLVT of 99930 cells (LVT 34667, RV
+    PASS slvt-top                 PASS msec_top     slvt_share  0.00% SLVT of 33269 cells (LVT 12831, RV
+    PASS handoff                  handoff: 4 sets in build/handoff (msec_channel msec_channel_eco msec_t
+    PASS stage-times              wall time and peak memory of every stage, build/checks/stage_times.txt
+
+The top ECO's sign-off (build/checks/signoff_msec_top_eco.txt), its failed
+checks::
+
+    FAIL  clocks       14 of 16 items passed, 574 s
+            fail slew/func/TT: 65.349 ps (at most 60), u_key_expand.older_q[26]$_DFFE_PP_/CLK; 3 of 4721 pins over
+            fail slew/shift/TT: 65.349 ps (at most 60), u_key_expand.older_q[26]$_DFFE_PP_/CLK; 3 of 4721 pins ove
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail msec_channel: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL msec_top-eco (not signed off): 28 passed; failed: clocks, levels; not applicable: antenna, rebuil
