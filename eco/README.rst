@@ -372,9 +372,15 @@ way are legalised with every other cell locked, the other wires go back and
 the changed nets are routed again. Two steps come before the repair.
 signoff holds every register clock pin to 60 ps of slew at TT, and the
 swaps took run 15's worst from 67.7 to 72.8 ps (runs/17), so the register
-clock pins over 55 ps are read on the extracted routes, their leaf buffers
-become BUFx24, and the pins still over 55 ps get a BUFx16f of their own at
-their centroid. Then a channel whose clock pin leads the top's register
+clock pins over 55 ps are read on the extracted routes, and each leaf net
+that has one is split: its slow pins, and every register clock pin at least
+half as far from the leaf buffer as its farthest load, move to a BUFx16f
+placed a fifth of the way from the leaf buffer towards them. Up to run 21
+the leaf buffer became a BUFx24 and the slow pins got a BUFx16f at their
+own centroid; that repeater's input hung on the far end of the leaf, and on
+``clknet_leaf_32`` two of them took the leaf's other far pins from 53.9 to
+65.3 ps, over the limit after the last route (runs/22). Every stage's timing
+report now lists the register clock pins over 55 and 60 ps. Then a channel whose clock pin leads the top's register
 mean by more than half a stage gets BUFx4 stages at its pin, as in the
 flow's route stage. The margins are 10 ps of setup at SS and 8 ps of hold
 at FF, and the banned cells are dont_use. ``scan_en`` is freed for

@@ -77,10 +77,20 @@ set ::eco_clock_padding 0
 # the heavier wires took run 15's worst from 67.7 to 72.8 ps in the trial
 # (runs/17), and run 16 keeps 55.7 ps. The pins over 55 ps are read on the
 # extracted routes before anything changes, because the placement estimate
-# read such a leaf net 30 ps short (runs/16). Each of their leaf buffers
-# becomes a BUFx24 of its flavour, and the pins of a leaf net that are
-# still over 55 ps, read on the old wires, get a BUFx16f of their own at
-# their centroid.
+# read such a leaf net 30 ps short (runs/16).
+#
+# The slow pins are the far end of a leaf net. Run 21 gave each group of
+# them a BUFx16f at its own centroid, so the repeater's input (2.4 fF, five
+# flop clock pins) hung on the far end of the same wire, and the leaf's
+# other far pins got slower: on clknet_leaf_32 two such repeaters took
+# u_key_expand.older_q[26] from 53.9 to 65.3 ps at TT, with the same wire
+# capacitance (runs/22). So the leaf is split instead: every register clock
+# pin at least half as far from the leaf buffer as its farthest load, and
+# every slow pin, moves to a BUFx16f placed a fifth of the way from the
+# leaf buffer to those pins' centroid. The leaf keeps its near half and the
+# repeater's input at its root end. The leaf buffer is not upsized: in run
+# 21 the BUFx24 raised its own input slew by 2 ps and left the far pins as
+# they were.
 proc slow_register_clock_pins {limit} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -99,44 +109,58 @@ proc slow_pins_by_net {limit} {
   return $by_net
 }
 
-# replace_cell leaves its nets marked for a new estimate, and the next
-# repair command then stops on EST-0104, so after the swaps every net is
-# estimated again and the SPEF read over the estimate once more. The nets
-# of the swapped buffers keep the parasitics of their old wires until they
-# are routed again.
+# The register clock pins of a net that lie at least half as far from its
+# driver as its farthest load, with the given slow pins, as
+# {driver_x driver_y far_pins}, in database units.
+proc far_register_pins {net slow_pins} {
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    lappend loads [list $pin $distance]
+  }
+  set far [dict create]
+  foreach pin $slow_pins {
+    dict set far [get_full_name $pin] $pin
+  }
+  foreach load $loads {
+    lassign $load pin distance
+    if {[dict exists $register_pins [get_full_name $pin]] && 2 * $distance >= $farthest} {
+      dict set far [get_full_name $pin] $pin
+    }
+  }
+  return [list $driver_x $driver_y [dict values $far]]
+}
+
 proc repair_clock_pin_slew {limit} {
   set slow [llength [slow_register_clock_pins $limit]]
-  set upsized 0
-  dict for {net pins} [slow_pins_by_net $limit] {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    set master [get_property $driver ref_name]
-    if {[regexp {^BUFx\w+_ASAP7_75t_(R|L)$} $master -> flavour] && $master ne "BUFx24_ASAP7_75t_$flavour"} {
-      replace_cell $driver BUFx24_ASAP7_75t_$flavour
-      incr upsized
-    }
-  }
-  if {$upsized} {
-    estimate_parasitics -placement
-    foreach scene [sta::scenes] {
-      read_spef -corner $scene $::env(SPEF)
-    }
-  }
   set repeaters 0
+  set moved 0
   dict for {net pins} [slow_pins_by_net $limit] {
+    lassign [far_register_pins $net $pins] driver_x driver_y far
     set xs {}
     set ys {}
-    foreach pin $pins {
+    foreach pin $far {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       lappend xs $x
       lappend ys $y
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
+    set x [expr {$driver_x + 0.2 * ([tcl::mathop::+ {*}$xs] / [llength $xs] - $driver_x)}]
+    set y [expr {$driver_y + 0.2 * ([tcl::mathop::+ {*}$ys] / [llength $ys] - $driver_y)}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $far -location [list [microns $x] [microns $y]] \
       -buffer_name eco_clock_repeater_ -net_name eco_clock_repeater_net_
     incr repeaters
+    incr moved [llength $far]
   }
-  set ::clock_slew_repair [list $slow $upsized $repeaters [llength [slow_register_clock_pins $limit]]]
+  set ::clock_slew_repair [list $slow $repeaters $moved [llength [slow_register_clock_pins $limit]]]
 }
 set ::clock_slew_repair {0 0 0 0}
 
@@ -184,8 +208,8 @@ if {$violations ne ""} {
   puts $stream [format "%-24s %s" "violations after it" $violations]
 }
 puts $stream [format "%-24s %s" "  clock padding" "$::eco_clock_padding stages at early channel pins"]
-lassign $::clock_slew_repair slow upsized repeaters left
-puts $stream [format "%-24s %s" "  clock pin slew" "$slow register clock pins over 55 ps at TT: $upsized drivers upsized, $repeaters repeaters, $left left on estimates"]
+lassign $::clock_slew_repair slow repeaters moved left
+puts $stream [format "%-24s %s" "  clock pin slew" "$slow register clock pins over 55 ps at TT: $repeaters leaf nets split, $moved pins moved to repeaters, $left left on estimates"]
 puts $stream [format "%-24s %s" "  slack before" "setup [picoseconds [lindex $before 0]] ps, hold [picoseconds [lindex $before 1]] ps"]
 close $stream
 set stream [open $build/reports/6_eco.txt w]

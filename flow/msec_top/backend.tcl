@@ -442,4 +442,39 @@ proc report_top_stage {stream title insertion} {
     puts $stream [format "%-6s %14.1f %8d %8d   %s" $name $worst [llength $tree_pins] $over $worst_pin]
   }
   puts $stream ""
+
+  # Register clock pins
+  # signoff's limit of 60 ps at TT binds the register clock pins, whose
+  # worst the table above hides behind the roots. The ECO repairs the pins
+  # over 55 ps, and after its last route no stage reads them again, so
+  # every stage writes them here (runs/22).
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend register_pins $pin
+    }
+  }
+  puts $stream [format "%-6s %14s %8s %8s %8s   %s" scene "worst slew ps" pins "over 55" "over 60" "worst register clock pin"]
+  foreach name [sta::scenes] {
+    set worst 0.0
+    set worst_pin ""
+    set over_55 0
+    set over_60 0
+    foreach pin $register_pins {
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list [sta::find_scene $name]] max 0 3])}]
+        }
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      incr over_55 [expr {$slew > 55.0}]
+      incr over_60 [expr {$slew > 60.0}]
+    }
+    puts $stream [format "%-6s %14.1f %8d %8d %8d   %s" $name $worst [llength $register_pins] $over_55 $over_60 $worst_pin]
+  }
+  puts $stream ""
 }
