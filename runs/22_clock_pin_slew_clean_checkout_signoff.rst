@@ -1,0 +1,85 @@
+=====================================================================
+Run 22: the top ECO's clock-pin slew, and a fourth clean run
+=====================================================================
+
+The third clean-checkout run (runs/21, 1508094) failed the top ECO's
+sign-off on ``clocks``: three register clock pins on one leaf net read up
+to 65.3 ps of slew at TT, against the limit of 60. This run finds the
+cause on run 21's ECO databases, removes it (06b617a), tries the fixed
+repair stages by hand on run 21's ECO route, and starts a fourth
+``make signoff`` from a clean checkout of 06b617a. Figures rest on the
+typical-only SRAM views, so they are estimates.
+
+The cause
+=========
+
+Run 21's top ECO failed the sign-off command's ``clocks`` check on three
+register clock pins of ``clknet_leaf_32_core_clk_regs`` (65.3, 64.4 and
+60.8 ps at TT, limit 60). Each of the ECO's databases of run 21 was read
+again with its own SPEF (``eco/top_3_repair.tcl``'s constraints and scenes;
+the sign-off command's TT SPEF for the last row), register clock pins at TT
+in ps:
+
+===================================  ===========  =====  =======  ======================  ===============
+Database, SPEF                       leaf buffer  loads  wire fF  leaf's worst pin        ``older_q[26]``
+===================================  ===========  =====  =======  ======================  ===============
+``2_route`` (before repair)          BUFx16f      36     14.48    57.3 (``rk_data[94]``)  53.9
+``3_repair`` (after its route)       BUFx24       34     13.89    57.5 (``rk_data[62]``)  54.8
+``4_repair`` (after its route)       BUFx24       34     14.32    65.3 (``older_q[26]``)  65.3
+``6_final``, and sign-off's TT SPEF  BUFx24       34     14.32    65.3                    65.3
+===================================  ===========  =====  =======  ======================  ===============
+
+The leaf buffer stands at x = 481 um and its registers run from x = 450 to
+492 um. The first repair round (``3_repair``) found four pins over 55 ps,
+all at the far end, made the leaf buffer a BUFx24, and moved three pins to
+a BUFx16f at their centroid (x = 450 um); the second round moved
+``rk_data[62]`` to another BUFx16f at x = 453 um. Each repeater's input,
+2.4 fF against 0.48 fF for a flop's clock pin, hangs on the far end of the
+leaf, so the leaf's pin capacitance rose from 20.5 to 23.5 fF while its
+wire stayed at 14.3 to 14.5 fF, and the other far pins got slower:
+``older_q[26]`` (x = 460 um) went from 53.9 to 65.3 ps, ``rk_data[30]``
+from 53.5 to 64.4 ps. The BUFx24 took the leaf buffer's output slew from
+24.3 to 20.9 ps and its input slew from 24.7 to 26.7 ps, and left the far
+pins as they were. No ECO stage read the register clock pins after the
+second round's route, and the final stage does not change the leaf
+(``6_final`` reads the same 65.3 ps as ``4_repair``), so the miss first
+showed in the sign-off run.
+
+The fix (06b617a)
+=================
+
+A leaf net with a register clock pin over 55 ps at TT, read on the
+extracted routes, is split: its slow pins, and every register clock pin at
+least half as far from the leaf buffer as its farthest load, move to a
+BUFx16f placed a fifth of the way from the leaf buffer towards their
+centroid. The leaf keeps its near half and has the repeater's input at its
+root end; the leaf buffer keeps its size. Every top stage's timing report
+now lists the register clock pins over 55 and 60 ps at each scene, beside
+the clock tree table whose worst pins are the tree's roots.
+
+Trial on run 21's ECO route
+===========================
+
+The fixed ``eco/top_3_repair.tcl`` (06b617a) ran twice and the top's final
+stage once, by hand, from run 21's ``2_route.odb`` and ``2_route.spef``,
+with run 21's updated kit and channel ECO views, at 8 and 6 threads, in a
+folder of their own (not recorded). Each stage's figures are read on its
+own extraction after its route; register clock pins at TT:
+
+================  ===========================  ================  ==================  ==========================
+Stage             clock-pin repair             setup SS / hold   worst register      run 21, same stage
+                                               FF (ps)           clock pin (ps)
+================  ===========================  ================  ==================  ==========================
+``3_repair``      4 pins over 55 ps: 1 leaf    -6.6 / +0.4       53.6, 0 over 55     -4.8 / +0.4; 57.5
+                  split, 8 pins moved
+``4_repair``      no pin over 55 ps            -13.3 / +2.0      53.6, 0 over 55     -13.8 / +1.1; 65.3
+``6_final``       (none in this stage)         +9.1 / +6.1       53.6, 0 over 55     +9.3 / +6.5; 65.3
+================  ===========================  ================  ==================  ==========================
+
+The worst register clock pin is now ``u_egress_merge.egr_data[34]`` on
+``clknet_leaf_71``, which no repair touched. The sign-off command's
+``clocks`` group on the trial's final database (``signoff run
+signoff/msec_top_eco.toml --only clocks -D eco=...``, its own output
+folder, not recorded) passed 16 of 16 items: slew 53.62 ps at TT in both
+modes on 4,721 register clock pins, none over 60, and core clock port skew
+35.4 ps at SS against 48.5. It read the same 53.6 ps as the stage.

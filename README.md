@@ -182,8 +182,15 @@ Open (the first also in signoff/pending):
   after the ECO's clock-slew repair had upsized that leaf's driver, and
   no ECO stage reads clock-pin slew after the last route. It failed
   `levels` too, because the channel ECO's sign-off was killed. Its
-  setup (+8.0 ps) and hold (+6.4 ps) passed (runs/21).
-  A fourth clean run is needed.
+  setup (+8.0 ps) and hold (+6.4 ps) passed (runs/21). The cause
+  (runs/22): each repeater that the repair gave the slow pins stood at
+  their centroid, at the leaf's far end, and its input (five flop clock
+  pins' worth) slowed the leaf's other far pins from 53.9 to 65.3 ps. A
+  slow leaf is now split at half its reach, with the repeater beside the
+  leaf buffer, and every top stage reports its register clock pins
+  (06b617a). On run 21's route the fixed stages read 53.6 ps after each
+  route, and the sign-off command's `clocks` on the result passed at
+  53.62 ps (not recorded). A fourth clean run (runs/22, 06b617a) is needed.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
   where run 12 gave 20,696), so a clean run builds new databases that must
