@@ -217,6 +217,28 @@ proc buffer_hold_endpoints {build signal_layers clock_layers adjustment} {
         set hold [slack_at $pin min]
         set setup [slack_at $pin max]
       }
+      # One HB4 gives about 20 ps at FF. A pin that needs more, with setup
+      # to spare, gets further hold cells in series at the pin, up to two
+      # (runs/22: g_pair[1].rk_data_q[35] read -16.3 ps before repair and
+      # +3.9 ps behind one HB4, with 620.8 ps of setup). A cell that would
+      # leave less than 5 ps of setup goes again.
+      for {set round 0} {$round < 2 && $hold < 6 && $setup >= 5} {incr round} {
+        lassign [insert_hold_buffer $pin $pin] buffer cell nets
+        dict set added $buffer 1
+        foreach net $nets {
+          dict set touched_nets $net 1
+        }
+        set hold [slack_at $pin min]
+        set setup [slack_at $pin max]
+        utl::info FLW 188 "$endpoint: $buffer, $cell, in series, about [format %.1f $hold] ps of hold and [format %.1f $setup] ps of setup"
+        if {$setup < 5} {
+          remove_hold_buffer $buffer
+          dict unset added $buffer
+          set hold [slack_at $pin min]
+          set setup [slack_at $pin max]
+          break
+        }
+      }
       if {$hold < 6 || $setup < 5} {
         utl::error FLW 72 "$endpoint has no hold cell that keeps 6 ps of hold and 5 ps of setup"
       }
