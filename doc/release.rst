@@ -20,7 +20,12 @@ stopped in the top's final stage on a hold endpoint whose hold cell would
 have left 1.6 ps of setup; that is mended in 549ee6e. The third, from a
 clean checkout of 1508094 (runs/21), signed off the frozen channel and the
 frozen top, but the kernel killed the channel ECO's sign-off for memory;
-``make signoff`` now runs one sign-off at a time (d3e88a0).
+``make signoff`` now runs one sign-off at a time (d3e88a0), and its top
+ECO failed ``clocks`` (mended in 06b617a). The fourth, from a clean
+checkout of 06b617a (runs/22), signed off the frozen channel and the
+channel ECO with no job killed, passed the frozen channel's release bars,
+and stopped in the top's final stage on a hold endpoint that needed two
+hold cells (mended in 830f0b4).
 Every part of the run has passed on its own in the build folder, with the
 runs and commits below, and the commit of the release and its run of
 record will be written here when a clean run passes.
@@ -110,8 +115,13 @@ Open
   and lost the channel ECO's sign-off to the kernel's memory killer; one
   sign-off at a time since d3e88a0, not yet shown by a run. Its top ECO
   failed sign-off on the clock-pin slew of three registers on one leaf
-  net (65.3 ps at TT against 60), which is not yet mended. It took 288
-  minutes in all.
+  net (65.3 ps at TT against 60): the repair's repeaters hung on the far
+  end of their leaf, mended in 06b617a (runs/22). It took 288 minutes in
+  all. The fourth attempt (runs/22, 06b617a) signed off the frozen channel
+  (+10.3/+7.3 ps) and the channel ECO (+2.9/+8.7 ps), and stopped in the
+  top's final stage on FLW-0072 at an endpoint that one HB4 left at
+  +3.9 ps of hold with 620.8 ps of setup; hold cells go in series there
+  since 830f0b4.
 * The detailed router does not repeat from run to run on the same threads
   (runs/19), so the release's databases will differ from those of runs 12
   to 18 and must sign off on their own.

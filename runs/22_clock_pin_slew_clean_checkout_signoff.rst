@@ -6,8 +6,11 @@ The third clean-checkout run (runs/21, 1508094) failed the top ECO's
 sign-off on ``clocks``: three register clock pins on one leaf net read up
 to 65.3 ps of slew at TT, against the limit of 60. This run finds the
 cause on run 21's ECO databases, removes it (06b617a), tries the fixed
-repair stages by hand on run 21's ECO route, and starts a fourth
-``make signoff`` from a clean checkout of 06b617a. Figures rest on the
+repair stages by hand on run 21's ECO route, and runs a fourth
+``make signoff`` from a clean checkout of 06b617a. That run signed off the
+frozen channel and the channel ECO, and stopped in the top's final stage
+on a hold endpoint that one hold cell could not mend (830f0b4 mends it);
+the top and its ECO were carried on by hand from there. Figures rest on the
 typical-only SRAM views, so they are estimates.
 
 The cause
@@ -83,3 +86,49 @@ signoff/msec_top_eco.toml --only clocks -D eco=...``, its own output
 folder, not recorded) passed 16 of 16 items: slew 53.62 ps at TT in both
 modes on 4,721 register clock pins, none over 60, and core clock port skew
 35.4 ps at SS against 48.5. It read the same 53.6 ps as the stage.
+
+The fourth clean-checkout run
+=============================
+
+``make -j5 signoff`` in a clone of 06b617a under /work, with build/ a link
+to an empty folder, started 17:19 UTC and ended after 2 h 57 min with exit
+status 2. Sign-off runs are recorded in the clone's runs/signoff.csv.
+
+=========================  ==============================================================
+Check                      Result
+=========================  ==============================================================
+``signoff-channel``        SIGNOFF PASS, 28 checks, setup +10.26 ps, hold +7.25 ps (30 min)
+``signoff-channel-eco``    SIGNOFF PASS, 29 checks, setup +2.92 ps, hold +8.69 ps (30 min)
+``eco-measures-channel``   PASS: 0 banned, 6.17% changed beyond the swaps, outline, macros
+                           and pins unchanged
+channel scan, floorplan,   PASS (scan shift, scan isolation, utilization 55.7%, SLVT 0%)
+SLVT
+top's final stage          stopped on FLW-0072 after 1.4 minutes (below)
+every top check            not run: a database it reads failed to build
+=========================  ==============================================================
+
+Each sign-off ran beside the other builds, one sign-off at a time
+(d3e88a0); no job was killed, and the machine's used memory peaked at
+36 GB in the samples taken every 30 seconds from 19:26. The channel's figures are those of
+run 21 to 0.1 ps. The channel's views were being written 67 minutes in.
+Stage times (``make stage-times`` in the clone), minutes: top placement
+7.0, tree 8.4, route 34.9, ``6_eco`` 17.3; channel ECO 74 in all.
+
+The release bars on the channel's recorded run (``make release
+RELEASE_CONFIGS=msec_channel`` in the clone, beside the running build)
+passed: SIGNOFF PASS, 29 checks, ``record`` 24 of 24 figures, in 30
+minutes at 8.7 GB.
+
+The top's final stage
+=====================
+
+At its start, on the extracted ``6_eco`` database, the top's final stage
+read setup -38.4 ps and hold -16.3 ps (run 21: -51.5 and -9.8). It swapped
+94 cells to LVT and gave 159 hold endpoints a hold cell each; at
+``g_pair[1].rk_data_q[35]/D`` the largest, HB4xp67, left +3.9 ps of hold
+(floor 6) with 620.8 ps of setup, and the stage stopped (FLW-0072). A
+second hold cell in series was never tried: the branch search runs only
+where setup is short. Since 830f0b4, an endpoint that one HB4 leaves under
+the floor, with setup to spare, gets up to two more hold cells in series
+at the pin, and one that would leave under 5 ps of setup is taken out
+again (FLW-0188).

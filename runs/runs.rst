@@ -361,3 +361,36 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 
+   * - 22
+     - channel
+     - 06b617a
+     - fourth make signoff from a clean checkout (top ECO's clock-pin repair splits slow leaves): SIGNOFF PASS (recorded in the clone), release bars pass (runs/22)
+     - +10.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 99,930
+     - 
+   * - 22
+     - channel ECO
+     - 06b617a
+     - the same run: measures pass (6.17%), SIGNOFF PASS (recorded in the clone), no job killed (runs/22)
+     - +2.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - 
+   * - 22
+     - top
+     - 06b617a
+     - the same run: the final stage stopped on FLW-0072, an endpoint that one HB4 left at +3.9 ps of hold; carried on by hand with 830f0b4 (hold cells in series), flow's final report +5.8/+4.9 ps, worst register clock pin 59.7 ps at TT (runs/22)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 

@@ -16,26 +16,21 @@ flat timing across the hierarchy in all six mode and corner sessions on
 the frozen and on the ECO netlists, the ECO measures at both levels, scan
 shift and scan isolation (runs/18 for the ECO netlists), and,
 on the frozen databases, floorplan and outline, and SLVT share. These runs
-were made stage by stage in the build folder. The first `make signoff`
-from a clean checkout (runs/19, 6ce0ae9), which would make release 1.0,
-did not pass: it built the channel and signed it off (SIGNOFF PASS,
-setup +11.3 ps), then stopped on the detailed router's DRT-1231 in the
-channel ECO's second route and in the top's repair stage. The cause is
-found and removed (runs/20): wires with a cut end on a pin at a gcell line
-are routed again before such a route. The second clean-checkout run
-(runs/20, dd61ec8) met no DRT-1231 and signed off the channel and its ECO
-again, but the top's final stage stopped on a hold endpoint (mended in
-549ee6e), and the top carried on by hand missed sign-off slack by under
-1 ps on port paths. The flow had picked the port budgets' reference
-register before reading the extracted wires; it now reads them first, as
-the sign-off command does (runs/21, 1508094). The third clean-checkout run
-(runs/21, 1508094) signed off the frozen channel and, for the first time
-from a clean checkout, the frozen top (SIGNOFF PASS, setup +5.5 ps, hold
-+4.7 ps), but the kernel killed the channel ECO's sign-off for memory, so
-it does not pass whole either (make signoff now runs one sign-off at a
-time, d3e88a0), and the top ECO's sign-off failed on the clock-pin slew
-of three registers (65.3 ps against 60). Until a clean-checkout run passes whole, the design is not
-signed off from one run, and release 1.0 is not made.
+were made stage by stage in the build folder.
+
+No `make signoff` from a clean checkout has passed whole, so the design is
+not signed off from one run, and release 1.0 is not made. Four attempts
+(runs/19 to runs/22) each stopped or failed on a different cause, each
+found and removed since: the detailed router's DRT-1231 on cut wire ends
+(runs/19, runs/20), a hold endpoint in the top's final stage (runs/20),
+the port budgets' reference register picked before the SPEF was read
+(runs/21), the kernel's memory killer (runs/21), the top ECO's clock-pin
+repair, whose repeaters slowed the rest of their leaf (runs/22, 06b617a),
+and a hold endpoint that needed two hold cells in series (runs/22,
+830f0b4). The fourth (runs/22, 06b617a) signed off the frozen channel
+(+10.3/+7.3 ps) and the channel ECO (+2.9/+8.7 ps), whose release bars
+passed too, and stopped in the top's final stage; the top and its ECO
+were carried on by hand from there (runs/22).
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -118,79 +113,26 @@ unchanged), and flat timing passes all six sessions on the ECO netlists
 
 Open (the first also in signoff/pending):
 
-* No `make signoff` from a clean checkout has passed, so release 1.0 is
-  not made (doc/release.rst). Each result above comes from the stages and
-  checks run one by one in the build folder, with the commits named. The
-  first clean-checkout run (runs/19, 6ce0ae9) built the channel in 77
-  minutes and signed it off, and stopped after 166 minutes on DRT-1231, a
-  pin without an access point, in two routes that keep the untouched nets'
-  wires (the channel ECO's second route, the top's `6_eco`). Runs 12 to 18
-  never met it, and the retry that the scripts had for it could never read
-  the pin, since the router's error carries only its number. A stopped
-  route stage now runs again on a copy of its input with the named nets
-  unrouted (`eco/route_retry.sh`), at both levels. Carried on by hand in
-  the same folder (9e5d12b, add467a), that recovered the channel's ECO,
-  which then gave SIGNOFF PASS (runs/19: setup +6.9 ps, hold +8.3 ps,
-  measures 6.18%), but the
-  top's `6_eco` stopped again at a second and a third scan input of the
-  same pair stage and went through only at its fourth attempt, taking
-  2 h 18 min against 28 minutes in run 16. The cause is now found and
-  removed (runs/20, dd61ec8): each stopped net had a cut wire end on its
-  pin exactly on a gcell line, where the earlier route had split the wire
-  at a worker's edge, and the router stops in a worker whose box begins at
-  that line. Such nets lose their wires before every route that keeps
-  wires (`free_cut_pin_ends`); on run 19's stopped inputs the channel
-  ECO's route and the top's `6_eco` then ran through with no marker (12.9
-  and 24.2 minutes). The second clean-checkout run (runs/20, dd61ec8) met
-  no DRT-1231 in any route. It built the channel in 70 minutes and signed
-  it off (SIGNOFF PASS, setup +11.3 ps, hold +7.3 ps), built and signed
-  off the channel ECO (measures 6.18%, SIGNOFF PASS, +6.1/+10.1 ps), and
-  took the top through its repair stage in 72 minutes, but the top's final
-  stage stopped after 169 minutes in all: at `u_key_expand.rk_data[80]` a
-  hold cell at D, needed for a short path from a key register, left
-  1.6 ps of setup on the expander's loop path into the same pin. Hold
-  cells now go on the short path's own branch there (549ee6e); carried on
-  by hand on that run's database, the stage gave setup +5.3 ps and hold
-  +6.0 ps, but the sign-off command on that top (not recorded) failed
-  `slack` by 0.18 ps of setup on one egress output and 0.91 ps of hold on
-  15 ingress inputs at FF, with every other check passing. The cause
-  (runs/21): the SDC's `at_mean_arrival` picks the port budgets' reference
-  register while the SDC is read, and the flow read the SDC before the
-  SPEF, so it picked from unannotated wires a register that, once
-  extracted, sat 7 ps after the mean at FF. (runs/20 had put this down to
-  shared clock paths; the common-path credit on those paths is 0.) The
-  stages that repair on extracted wires now read the SPEF, the SDC and the
-  SPEF again, as the sign-off command does (1508094). The fixed final stage
-  on run 20's database read +5.27/+6.10 ps, and the sign-off command's
-  timing checks on the result read +5.272/+6.095 ps. The third
-  clean-checkout run (runs/21, 1508094) built the channel in 64 minutes
-  and signed it off (SIGNOFF PASS, +10.3/+7.2 ps), built the top by minute
-  148 and signed it off (SIGNOFF PASS, setup +5.5 ps, hold +4.7 ps, IR
-  0.99%, DRC and LVS clean), and passed every scan, floorplan and SLVT
-  check of both levels and the channel's ECO measures. It fails all the
-  same: the channel ECO's sign-off, beside the top's sign-off and the top
-  ECO's route, was killed by the kernel for memory after 17 minutes.
-  make signoff now runs one sign-off at a time over both levels
-  (d3e88a0), which no run has shown yet. The same run's flat timing passed 6
-  of 6 sessions on the frozen netlists (+5.5/+4.7 ps), and its top ECO
-  routed with no DRT-1231, reached +9.3/+6.5 ps in its final stage and
-  held the ECO measures; its scan checks, flat timing on the ECO
-  netlists (6 of 6) and `make handoff` passed. The whole run took 288
-  minutes, within the aim of about five hours. The top ECO's sign-off
-  failed `clocks`: three `u_key_expand` registers on one leaf net read
-  65.3 ps of clock-pin slew at TT (limit 60; 50.9 ps on the frozen top),
-  after the ECO's clock-slew repair had upsized that leaf's driver, and
-  no ECO stage reads clock-pin slew after the last route. It failed
-  `levels` too, because the channel ECO's sign-off was killed. Its
-  setup (+8.0 ps) and hold (+6.4 ps) passed (runs/21). The cause
-  (runs/22): each repeater that the repair gave the slow pins stood at
-  their centroid, at the leaf's far end, and its input (five flop clock
-  pins' worth) slowed the leaf's other far pins from 53.9 to 65.3 ps. A
-  slow leaf is now split at half its reach, with the repeater beside the
-  leaf buffer, and every top stage reports its register clock pins
-  (06b617a). On run 21's route the fixed stages read 53.6 ps after each
-  route, and the sign-off command's `clocks` on the result passed at
-  53.62 ps (not recorded). A fourth clean run (runs/22, 06b617a) is needed.
+* No `make signoff` from a clean checkout has passed whole, so release
+  1.0 is not made (doc/release.rst, signoff/pending). Each result above
+  comes from stages and checks run one by one in the build folder, with
+  the commits named. The four attempts and their causes:
+  runs/19 (6ce0ae9) stopped on DRT-1231 in two routes that keep wires;
+  the cause, cut wire ends on pins at gcell lines, is removed (dd61ec8).
+  runs/20 (dd61ec8) stopped in the top's final stage on a hold endpoint
+  (mended in 549ee6e), and its top, carried on by hand, missed sign-off by
+  under 1 ps on port paths, because the flow picked the port budgets'
+  reference register before reading the SPEF (mended in 1508094).
+  runs/21 (1508094) signed off the frozen channel and the frozen top
+  (+5.5/+4.7 ps) from a clean checkout, but the kernel killed the channel
+  ECO's sign-off for memory (one sign-off at a time since d3e88a0), and
+  the top ECO failed `clocks` at 65.3 ps (limit 60): the repeaters of its
+  clock-pin repair hung on the far end of their leaf (mended in 06b617a).
+  runs/22 (06b617a) signed off the frozen channel and the channel ECO with
+  no job killed, and stopped in the top's final stage on FLW-0072, an
+  endpoint that one HB4 left at +3.9 ps of hold with 620.8 ps of setup
+  (hold cells in series since 830f0b4). The whole run of runs/21 took 288
+  minutes, within the aim of about five hours.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
   where run 12 gave 20,696), so a clean run builds new databases that must
