@@ -117,7 +117,8 @@ Stage times (``make stage-times`` in the clone), minutes: top placement
 The release bars on the channel's recorded run (``make release
 RELEASE_CONFIGS=msec_channel`` in the clone, beside the running build)
 passed: SIGNOFF PASS, 29 checks, ``record`` 24 of 24 figures, in 30
-minutes at 8.7 GB.
+minutes at 8.7 GB. Those of the channel ECO's recorded run (``make release
+RELEASE_CONFIGS=msec_channel_eco``) passed too: SIGNOFF PASS, 30 checks.
 
 The top's final stage
 =====================
@@ -132,3 +133,30 @@ where setup is short. Since 830f0b4, an endpoint that one HB4 leaves under
 the floor, with setup to spare, gets up to two more hold cells in series
 at the pin, and one that would leave under 5 ps of setup is taken out
 again (FLW-0188).
+
+The top carried on by hand
+==========================
+
+From the clone's ``6_eco`` database, the top's final stage of 830f0b4 ran
+by hand (``eco/route_retry.sh`` and ``flow/msec_top/6_final.tcl`` with
+make's environment, 12 threads, 16 minutes). At
+``g_pair[1].rk_data_q[35]/D`` it put an HB1 in series behind the HB4
+(FLW-0188: +15.6 ps of hold, 595.3 ps of setup), and it added 179 hold
+cells in all and routed 357 nets again with no violation. Its report:
+setup +5.8 ps at SS, hold +4.9 ps at FF, and a worst register clock pin
+of 59.7 ps at TT (``u_credit_counters.g_port[22].count_q[0]``; 9 pins
+over 55 ps). Its GDS was streamed by hand with the flow's
+``7_gds.py``.
+
+The sign-off command on it (``signoff run signoff/msec_top.toml -j 6
+--out build/signoff/msec_top-hand``, not recorded) gave SIGNOFF PASS, 30
+checks: setup +5.80 ps, hold +4.85 ps, register clock-pin slew 59.69 ps at
+TT against 60, IR drop 0.99% (VDD) and 0.96% (VSS), slew 291 ps at SS,
+DRC and LVS clean, ``record`` 24 of 24 against the clone's recorded
+figures, in 56 minutes. Its ``mutants`` check passed with the note that
+the survivors' equivalence was not tried: the kernel killed its Yosys
+(13 GB) for memory at 20:42, beside the top ECO's route and the channel
+ECO's release bars, both started by hand. The frozen top's clock-pin
+slew stood 0.3 ps under the limit: the frozen flow repairs clock-pin slew
+only at the tree, and this database shows that its routes can take a leaf
+to the limit.

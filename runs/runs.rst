@@ -386,11 +386,11 @@ WNS and TNS are setup, hold is the worst hold slack.
    * - 22
      - top
      - 06b617a
-     - the same run: the final stage stopped on FLW-0072, an endpoint that one HB4 left at +3.9 ps of hold; carried on by hand with 830f0b4 (hold cells in series), flow's final report +5.8/+4.9 ps, worst register clock pin 59.7 ps at TT (runs/22)
-     - 
-     - 
-     - 
+     - the same run: the final stage stopped on FLW-0072, an endpoint that one HB4 left at +3.9 ps of hold; carried on by hand with 830f0b4 (hold cells in series): flow's final report +5.8/+4.9 ps; SIGNOFF PASS by hand (not recorded), register clock-pin slew 59.69 ps at TT against 60 (runs/22)
+     - +5.8
      - 0
-     - 
+     - +4.85
+     - 0
+     - 0
      - 
      - 

@@ -133,6 +133,13 @@ Open (the first also in signoff/pending):
   endpoint that one HB4 left at +3.9 ps of hold with 620.8 ps of setup
   (hold cells in series since 830f0b4). The whole run of runs/21 took 288
   minutes, within the aim of about five hours.
+* The frozen top's flow repairs register clock-pin slew only at the clock
+  tree stage. On runs/22's top, carried on by hand, the routes left one
+  leaf at 59.69 ps at TT against the limit of 60 (SIGNOFF PASS, not
+  recorded); only the ECO repairs clock-pin slew on extracted routes.
+* Top hold is +4.7 to +4.9 ps at FF after the final stage's route, under
+  the flow's own floor of 6 ps, which allows for flat timing reading hold
+  4 to 6 ps worse inside a block.
 * The detailed router does not repeat from run to run even on pinned
   threads (runs/19: the channel's first detailed pass gave 20,683 markers
   where run 12 gave 20,696), so a clean run builds new databases that must
