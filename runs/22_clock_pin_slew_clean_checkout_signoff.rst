@@ -160,3 +160,28 @@ ECO's release bars, both started by hand. The frozen top's clock-pin
 slew stood 0.3 ps under the limit: the frozen flow repairs clock-pin slew
 only at the tree, and this database shows that its routes can take a leaf
 to the limit.
+
+The top ECO carried on by hand
+==============================
+
+From that frozen top, the top ECO's stages of 830f0b4 ran by hand with
+make's environment and thread counts (/var/cache script of the same
+commands as ``eco/eco_top.mk``; swap 14 s, route 35 min, repairs 25 and
+26 min). Register clock pins at TT are read on each stage's own
+extraction after its route:
+
+==============  ==========================================  =================  ====================
+Stage           clock-pin repair                            setup SS /         worst register
+                                                            hold FF (ps)       clock pin (ps)
+==============  ==========================================  =================  ====================
+``2_route``     (none)                                      -51.2 / -4.9       (read by 3_repair)
+``3_repair``    18 pins over 55 ps: 2 leaf nets split,      -29.7 / +5.0       48.8, 0 over 55
+                30 pins moved; 2 padding stages at early
+                channel pins
+``4_repair``    no pin over 55 ps                           -8.7 / +4.7        48.8, 0 over 55
+==============  ==========================================  =================  ====================
+
+The first round ended at -29.7 ps of setup against -4.8 ps in run 21, on
+another frozen top, with two padding stages and two split leaves that run
+21 did not have; which of them cost the setup was not measured. The second
+round ended at -8.7 ps against -13.8 ps in run 21.
