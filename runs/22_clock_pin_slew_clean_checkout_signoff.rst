@@ -179,9 +179,16 @@ Stage           clock-pin repair                            setup SS /         w
                 30 pins moved; 2 padding stages at early
                 channel pins
 ``4_repair``    no pin over 55 ps                           -8.7 / +4.7        48.8, 0 over 55
+``6_final``     (none; 10 LVT swaps, 6 hold cells)          +10.2 / +6.0       48.8, 0 over 55
 ==============  ==========================================  =================  ====================
 
 The first round ended at -29.7 ps of setup against -4.8 ps in run 21, on
 another frozen top, with two padding stages and two split leaves that run
 21 did not have; which of them cost the setup was not measured. The second
 round ended at -8.7 ps against -13.8 ps in run 21.
+
+The final stage took 16 minutes and its GDS 35 seconds. The ECO measures
+(``eco/eco_measures.tcl`` with the environment of ``make
+eco-measures-top``, by hand) pass: no banned cell (4,331 in the frozen
+top), 7.02% changed beyond the swaps (2,503 of 35,666: 235 added, 108
+resized, 2,160 moved), outline, 8 macros and 490 pins unchanged.
