@@ -30,7 +30,10 @@ and a hold endpoint that needed two hold cells in series (runs/22,
 830f0b4). The fourth (runs/22, 06b617a) signed off the frozen channel
 (+10.3/+7.3 ps) and the channel ECO (+2.9/+8.7 ps), whose release bars
 passed too, and stopped in the top's final stage; the top and its ECO
-were carried on by hand from there (runs/22).
+were carried on by hand from there with 830f0b4 (runs/22). That top gave
+SIGNOFF PASS (+5.80/+4.85 ps, not recorded), and its ECO reached
++10.2/+6.0 ps in its final stage, with 48.8 ps of worst register
+clock-pin slew at TT (limit 60) and the ECO measures held (7.02% changed).
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
