@@ -192,3 +192,17 @@ The final stage took 16 minutes and its GDS 35 seconds. The ECO measures
 eco-measures-top``, by hand) pass: no banned cell (4,331 in the frozen
 top), 7.02% changed beyond the swaps (2,503 of 35,666: 235 added, 108
 resized, 2,160 moved), outline, 8 macros and 490 pins unchanged.
+
+The sign-off command on the ECO top (``signoff run
+signoff/msec_top_eco.toml -j 12 --out build/signoff/msec_top-eco-hand``,
+not recorded) gave SIGNOFF PASS, 31 checks, in 31 minutes: setup
++9.78 ps, hold +5.83 ps, register clock-pin slew 48.77 ps at TT against 60
+(``clocks``, the check that failed in run 21), IR drop 0.99% (VDD) and
+0.97% (VSS), DRC and LVS clean, ``frozen`` and ``levels`` passed, and
+``record`` 24 of 24 against the clone's recorded figures. So on one
+database chain from a clean checkout, the frozen channel, the channel ECO
+(both recorded in the clone), the frozen top and the top ECO (both by
+hand, not recorded) each gave SIGNOFF PASS, but not in one ``make
+signoff``: that still needs a fifth clean run on 830f0b4 or later.
+Flat timing, scan shift, scan isolation, floorplan, SLVT and ``make
+handoff`` were not run on the top databases carried on by hand.

@@ -394,3 +394,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 
+   * - 22
+     - top ECO
+     - 830f0b4
+     - the same run carried on by hand: clock-pin repair split 2 leaves (48.8 ps worst at TT after each route); measures pass (7.02%); SIGNOFF PASS by hand (not recorded), clocks 48.77 ps (runs/22)
+     - +9.8
+     - 0
+     - +5.83
+     - 0
+     - 0
+     - 
+     - 

@@ -32,8 +32,10 @@ and a hold endpoint that needed two hold cells in series (runs/22,
 passed too, and stopped in the top's final stage; the top and its ECO
 were carried on by hand from there with 830f0b4 (runs/22). That top gave
 SIGNOFF PASS (+5.80/+4.85 ps, not recorded), and its ECO reached
-+10.2/+6.0 ps in its final stage, with 48.8 ps of worst register
-clock-pin slew at TT (limit 60) and the ECO measures held (7.02% changed).
++10.2/+6.0 ps in its final stage and gave SIGNOFF PASS too (+9.78/+5.83 ps,
+register clock-pin slew 48.77 ps at TT against 60, not recorded), with
+the ECO measures held (7.02% changed). Flat timing, the scan checks and
+the hand-off were not run on those two.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
