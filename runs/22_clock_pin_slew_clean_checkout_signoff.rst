@@ -165,8 +165,8 @@ The top ECO carried on by hand
 ==============================
 
 From that frozen top, the top ECO's stages of 830f0b4 ran by hand with
-make's environment and thread counts (/var/cache script of the same
-commands as ``eco/eco_top.mk``; swap 14 s, route 35 min, repairs 25 and
+make's environment and thread counts (a shell script of the same
+commands as ``eco/eco_top.mk``, not committed; swap 14 s, route 35 min, repairs 25 and
 26 min). Register clock pins at TT are read on each stage's own
 extraction after its route:
 
@@ -206,3 +206,36 @@ hand, not recorded) each gave SIGNOFF PASS, but not in one ``make
 signoff``: that still needs a fifth clean run on 830f0b4 or later.
 Flat timing, scan shift, scan isolation, floorplan, SLVT and ``make
 handoff`` were not run on the top databases carried on by hand.
+
+.. image:: 22_top_eco_routed_by_hand.png
+
+The top ECO carried on by hand (830f0b4), drawn by ``flow/picture_boxes.tcl``
+and ``flow/picture.py`` as ``make pictures-top-eco`` does: the eight
+channels in grey, the spine between them.
+
+Excerpts
+========
+
+The clone's check summary (``build/checks/*.result``) of the fourth run::
+
+  PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (30 min)
+  PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record (30 min)
+  PASS eco-measures-channel     ECO measures: all passed (0 min)
+  FAIL signoff-top              not run: a database it reads failed to build
+  FAIL signoff-top-eco          not run: a database it reads failed to build
+
+The top's final stage in that run::
+
+  [INFO FLW-0071] g_pair[1].rk_data_q[35]$_DFF_P_/D: hold_route_30151, HB4xp67, about 3.9 ps of hold and 620.8 ps of setup
+  [ERROR FLW-0072] g_pair[1].rk_data_q[35]$_DFF_P_/D has no hold cell that keeps 6 ps of hold and 5 ps of setup
+
+The same stage by hand with 830f0b4::
+
+  [INFO FLW-0188] g_pair[1].rk_data_q[35]$_DFF_P_/D: hold_route_30152, HB1xp67, in series, about 15.6 ps of hold and 595.3 ps of setup
+  [INFO FLW-0075] 179 hold buffers, 357 nets routed again
+
+The sign-off command's last lines on the two tops carried on by hand::
+
+  SIGNOFF PASS msec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS msec_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+  clocks slew/func/TT: 48.771 ps (at most 60), u_csr_regs.cfg_addr[1]$_DFFE_PP_/CLK; 0 of 4721 pins over
