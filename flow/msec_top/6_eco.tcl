@@ -1,9 +1,13 @@
 # msec_top electrical and setup repairs on the routed database
 source [file join [file dirname [info script]] .. kit.tcl]
 source [file join [file dirname [info script]] .. report_common.tcl]
+# The channel's back-end procedures give pin_slew to clock_pin_slew.tcl, as
+# in the ECO (eco/eco_kit.tcl); the top's own are sourced after them.
+source [file join [file dirname [info script]] .. msec_channel backend.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. route_repair.tcl]
 source [file join [file dirname [info script]] .. routed_eco.tcl]
+source [file join [file dirname [info script]] clock_pin_slew.tcl]
 set build $::env(BUILD)
 
 add_top_scenes {FF TT}
@@ -76,9 +80,17 @@ proc split_scan_enable_loads {most} {
   utl::info FLW 96 "$splits scan enable nets split"
 }
 
+#
+# Register clock pins over 55 ps at TT on the extracted routes are repaired
+# here as in the ECO (clock_pin_slew.tcl). The tree stage repairs them only
+# on the placement estimate: run 22's routed top read 59.7 ps at TT after its
+# route, 9 pins over 55, all on one leaf of u_credit_counters, and signed off
+# at 59.69 against the limit of 60 (runs/22).
 set electrical_repair {0 0 0 0 ""}
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+    || [llength [slow_register_clock_pins 55.0]]} {
   set electrical_repair [repair_routed $build M2-M7 M5-M7 0.25 electrical {
+    repair_clock_pin_slew 55.0 clock_repeater
     unset_case_analysis [get_ports scan_en]
     split_scan_enable_loads 40
     repair_design -slew_margin 10
@@ -116,4 +128,6 @@ foreach {label result} [list electrical $electrical_repair setup $setup_repair] 
     puts $stream [format "%-24s %s" "violations after it" $violations]
   }
 }
+lassign $::clock_slew_repair slow repeaters moved left
+puts $stream [format "%-24s %s" "  clock pin slew" "$slow register clock pins over 55 ps at TT: $repeaters leaf nets split, $moved pins moved to repeaters, $left left on estimates"]
 close $stream

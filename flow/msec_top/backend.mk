@@ -33,7 +33,7 @@ route-top: cts-top
 	  env BUILD=$(TOP) DATABASE=$(TOP)/5_cts.odb SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) \
 	  THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/msec_top/6_route.tcl
 	@$(STAGE) $(TOP)/6_eco.odb $(TOP)/logs/6_eco.log \
-	  $(TOP_BACKEND) $(TOP_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/6_eco.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
+	  $(TOP_BACKEND) $(TOP_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_channel/backend.tcl flow/msec_top/clock_pin_slew.tcl flow/msec_top/6_eco.tcl $(TOP)/6_route.odb $(TOP)/6_route.spef -- \
 	  env BUILD=$(TOP) SPEF=$(TOP)/6_route.spef SDC=$(TOP_SDC) CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) THREADS=$(TOP_ROUTE_THREADS) \
 	  sh eco/route_retry.sh $(TOP)/6_route.odb $(TOP)/6_eco_freed.odb $(OPENROAD) flow/msec_top/6_eco.tcl
 	@$(STAGE) $(TOP)/6_final.odb $(TOP)/logs/6_final.log \
