@@ -193,3 +193,108 @@ proc legalize_only {block movable} {
   }
   return $moved
 }
+
+# Swaps of the banned cells
+# Each banned instance takes its legal twin and keeps its name, place and
+# orientation. Fill must be out. Returns {swapped swap_pairs}: the swapped
+# instances, and a count of each "old -> new" pair.
+proc swap_banned_cells {block} {
+  global banned
+  set swapped {}
+  set swap_pairs [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $banned $master]} {
+      continue
+    }
+    set twin [legal_twin $master]
+    set twin_master [[ord::get_db] findMaster $twin]
+    set twin_cell [get_lib_cells -quiet */$twin]
+    if {$twin eq "" || $twin_master eq "NULL" || $twin_cell eq "" || [get_property [lindex $twin_cell 0] dont_use]} {
+      fail "[$inst getName] ($master) has no allowed equivalent"
+    }
+    if {![$inst swapMaster $twin_master]} {
+      fail "[$inst getName]: $master could not be swapped for $twin"
+    }
+    lappend swapped $inst
+    dict incr swap_pairs "$master -> $twin"
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $banned [[$inst getMaster] getName]]} {
+      fail "[$inst getName] is still [[$inst getMaster] getName] after the swaps"
+    }
+  }
+  utl::info FLW 120 "[llength $swapped] banned instances swapped"
+  return [list $swapped $swap_pairs]
+}
+
+# Legalization of the swaps
+# The swapped cells and the cells that they now overlap may move; every
+# other cell is locked. Returns {neighbours moved swapped_moved}: the
+# overlapped cells, every cell that moved, and how many of those were
+# swapped.
+proc legalize_swaps {block swapped} {
+  set neighbours [overlapping $block $swapped]
+  set moved [legalize_only $block [concat $swapped $neighbours]]
+  set swapped_set [dict create]
+  foreach inst $swapped {
+    dict set swapped_set $inst 1
+  }
+  set swapped_moved 0
+  foreach inst $moved {
+    incr swapped_moved [dict exists $swapped_set $inst]
+  }
+  utl::info FLW 121 "[llength $neighbours] cells overlapped by the swaps; [llength $moved] moved, $swapped_moved of them swapped flops"
+  return [list $neighbours $moved $swapped_moved]
+}
+
+# Wires of the changed pins
+# A net keeps its wire only where every pin on it keeps its place and its
+# shapes: every signal net of a moved cell, and every net on a swapped
+# cell's pin whose shapes differ from those of its frozen master, is to be
+# routed again. Returns {touched changed_pins}: a dict of those nets, and a
+# count of each pin name whose shapes differ.
+proc changed_pin_nets {frozen_cells swapped moved} {
+  set touched [dict create]
+  foreach inst $moved {
+    foreach net [signal_nets $inst] {
+      dict set touched $net 1
+    }
+  }
+  set changed_pins [dict create]
+  set shape_cache [dict create]
+  foreach inst $swapped {
+    set old_master [lindex [dict get $frozen_cells [$inst getName]] 0]
+    set new_master [[$inst getMaster] getName]
+    foreach master [list $old_master $new_master] {
+      if {![dict exists $shape_cache $master]} {
+        dict set shape_cache $master [pin_shapes [[ord::get_db] findMaster $master]]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[dict get $shape_cache $old_master $pin] ne [dict get $shape_cache $new_master $pin]} {
+        dict set touched $net 1
+        dict incr changed_pins $pin
+      }
+    }
+  }
+  return [list $touched $changed_pins]
+}
+
+# Removes the wires of the given nets; returns how many had one.
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}

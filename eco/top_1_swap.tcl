@@ -13,78 +13,17 @@ set frozen_cells [placed_cells $block]
 # Fill comes out first, to leave the wider flops room. A swap keeps the
 # instance's name, place and orientation.
 remove_fillers
-set swapped {}
-set swap_pairs [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $banned $master]} {
-    continue
-  }
-  set twin [legal_twin $master]
-  set twin_master [[ord::get_db] findMaster $twin]
-  set twin_cell [get_lib_cells -quiet */$twin]
-  if {$twin eq "" || $twin_master eq "NULL" || $twin_cell eq "" || [get_property [lindex $twin_cell 0] dont_use]} {
-    fail "[$inst getName] ($master) has no allowed equivalent"
-  }
-  if {![$inst swapMaster $twin_master]} {
-    fail "[$inst getName]: $master could not be swapped for $twin"
-  }
-  lappend swapped $inst
-  dict incr swap_pairs "$master -> $twin"
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $banned [[$inst getMaster] getName]]} {
-    fail "[$inst getName] is still [[$inst getMaster] getName] after the swaps"
-  }
-}
-utl::info FLW 120 "[llength $swapped] banned instances swapped"
+lassign [swap_banned_cells $block] swapped swap_pairs
 
 # Legalization
 # The swapped flops and the cells that they now overlap may move; every
 # other cell is locked.
-set neighbours [overlapping $block $swapped]
-set moved [legalize_only $block [concat $swapped $neighbours]]
-set swapped_set [dict create]
-foreach inst $swapped {
-  dict set swapped_set $inst 1
-}
-set swapped_moved 0
-foreach inst $moved {
-  incr swapped_moved [dict exists $swapped_set $inst]
-}
-utl::info FLW 121 "[llength $neighbours] cells overlapped by the swaps; [llength $moved] moved, $swapped_moved of them swapped flops"
+lassign [legalize_swaps $block $swapped] neighbours moved swapped_moved
 
 # Wires of the changed pins
-# A net keeps its wire only where every pin on it keeps its place and its
-# shapes. The x2 flops draw D, SI, CLK and QN differently from the x1 cells.
-set touched [dict create]
-foreach inst $moved {
-  foreach net [signal_nets $inst] {
-    dict set touched $net 1
-  }
-}
-set pins_changed [dict create]
-set shape_cache [dict create]
-foreach inst $swapped {
-  set old_master [lindex [dict get $frozen_cells [$inst getName]] 0]
-  set new_master [[$inst getMaster] getName]
-  foreach master [list $old_master $new_master] {
-    if {![dict exists $shape_cache $master]} {
-      dict set shape_cache $master [pin_shapes [[ord::get_db] findMaster $master]]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    if {[dict get $shape_cache $old_master $pin] ne [dict get $shape_cache $new_master $pin]} {
-      dict set touched $net 1
-      dict incr pins_changed $pin
-    }
-  }
-}
+# The x2 flops draw D, SI, CLK and QN differently from the x1 cells
+# (changed_pin_nets).
+lassign [changed_pin_nets $frozen_cells $swapped $moved] touched pins_changed
 set pin_nets [dict size $touched]
 
 # Kept wires over the new cells
@@ -154,14 +93,7 @@ foreach net [$block getNets] {
   }
 }
 
-set destroyed 0
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [destroy_wires [dict keys $touched]]
 utl::info FLW 122 "$destroyed of [llength [$block getNets]] nets lose their wires: $pin_nets on changed or moved pins, $crossing over new cells"
 
 write_db $build/1_swap.odb
