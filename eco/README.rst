@@ -350,7 +350,8 @@ routes can't be extracted in the swap stage either: ``extract_parasitics``
 rewrites the wires and drops the router's patches, so no stage of the top
 routes or writes its database after extracting.
 
-The swap stage swaps and legalises as the channel's does. Besides the nets
+The swap stage swaps and legalises as the channel's does, with the same
+procedures of ``eco/eco_kit.tcl``. Besides the nets
 on changed pins (D, SI, CLK and QN of every swapped flop) and on moved
 cells, a net loses its wire where it has an M1 or M2 shape, or a V1 via,
 inside the box of a swapped or moved cell. Such a wire stands where the new
@@ -380,7 +381,9 @@ the leaf buffer became a BUFx24 and the slow pins got a BUFx16f at their
 own centroid; that repeater's input hung on the far end of the leaf, and on
 ``clknet_leaf_32`` two of them took the leaf's other far pins from 53.9 to
 65.3 ps, over the limit after the last route (runs/22). Every stage's timing
-report now lists the register clock pins over 55 and 60 ps. Then a channel whose clock pin leads the top's register
+report now lists the register clock pins over 55 and 60 ps. The split is
+``repair_clock_pin_slew`` in ``flow/msec_top/clock_pin_slew.tcl``, which
+the frozen top's ``6_eco`` calls too (runs/23). Then a channel whose clock pin leads the top's register
 mean by more than half a stage gets BUFx4 stages at its pin, as in the
 flow's route stage. The margins are 10 ps of setup at SS and 8 ps of hold
 at FF, and the banned cells are dont_use. ``scan_en`` is freed for

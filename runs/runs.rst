@@ -405,3 +405,25 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 
+   * - 23
+     - channel
+     - 2248c7c
+     - fifth make signoff from a clean checkout: SIGNOFF PASS (recorded in the clone, row not kept), release bars pass; the channel ECO's measures pass, its sign-off was running when a machine restart stopped the run (runs/23)
+     - +10.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 
+     - 
+   * - 23
+     - top
+     - 2248c7c
+     - the same run: final stage +6.5/+6.0 ps, worst register clock pin 54.5 ps at TT; floorplan, SLVT and scan checks pass; stopped by the restart before its sign-off (runs/23)
+     - +6.5
+     - 0
+     - +6.0
+     - 
+     - 
+     - 
+     - 

@@ -19,9 +19,10 @@ on the frozen databases, floorplan and outline, and SLVT share. These runs
 were made stage by stage in the build folder.
 
 No `make signoff` from a clean checkout has passed whole, so the design is
-not signed off from one run, and release 1.0 is not made. Four attempts
-(runs/19 to runs/22) each stopped or failed on a different cause, each
-found and removed since: the detailed router's DRT-1231 on cut wire ends
+not signed off from one run, and release 1.0 is not made. Five attempts
+(runs/19 to runs/23) each stopped or failed. The fifth was stopped by a
+restart of the machine, and the first four each on a cause found and
+removed since: the detailed router's DRT-1231 on cut wire ends
 (runs/19, runs/20), a hold endpoint in the top's final stage (runs/20),
 the port budgets' reference register picked before the SPEF was read
 (runs/21), the kernel's memory killer (runs/21), the top ECO's clock-pin
@@ -35,7 +36,10 @@ SIGNOFF PASS (+5.80/+4.85 ps, not recorded), and its ECO reached
 +10.2/+6.0 ps in its final stage and gave SIGNOFF PASS too (+9.78/+5.83 ps,
 register clock-pin slew 48.77 ps at TT against 60, not recorded), with
 the ECO measures held (7.02% changed). Flat timing, the scan checks and
-the hand-off were not run on those two.
+the hand-off were not run on those two. The fifth (runs/23, 2248c7c)
+signed off the frozen channel again (+10.3/+7.3 ps, release bars passed)
+and took the top's final stage to +6.5/+6.0 ps, and was then stopped by a
+restart of the machine, which also emptied its build folder.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -121,7 +125,7 @@ Open (the first also in signoff/pending):
 * No `make signoff` from a clean checkout has passed whole, so release
   1.0 is not made (doc/release.rst, signoff/pending). Each result above
   comes from stages and checks run one by one in the build folder, with
-  the commits named. The four attempts and their causes:
+  the commits named. The five attempts and their causes:
   runs/19 (6ce0ae9) stopped on DRT-1231 in two routes that keep wires;
   the cause, cut wire ends on pins at gcell lines, is removed (dd61ec8).
   runs/20 (dd61ec8) stopped in the top's final stage on a hold endpoint
@@ -136,12 +140,17 @@ Open (the first also in signoff/pending):
   runs/22 (06b617a) signed off the frozen channel and the channel ECO with
   no job killed, and stopped in the top's final stage on FLW-0072, an
   endpoint that one HB4 left at +3.9 ps of hold with 620.8 ps of setup
-  (hold cells in series since 830f0b4). The whole run of runs/21 took 288
-  minutes, within the aim of about five hours.
-* The frozen top's flow repairs register clock-pin slew only at the clock
-  tree stage. On runs/22's top, carried on by hand, the routes left one
-  leaf at 59.69 ps at TT against the limit of 60 (SIGNOFF PASS, not
-  recorded); only the ECO repairs clock-pin slew on extracted routes.
+  (hold cells in series since 830f0b4). runs/23 (2248c7c) was stopped
+  by a machine restart after 3 h 20 min, with the frozen channel signed
+  off and the top's final stage at +6.5/+6.0 ps. The whole run of runs/21
+  took 288 minutes, within the aim of about five hours.
+* On runs/22's frozen top, carried on by hand, the routes left one leaf at
+  59.69 ps of register clock-pin slew at TT against the limit of 60
+  (SIGNOFF PASS, not recorded), since the frozen flow repaired clock-pin
+  slew only at the clock tree stage. Since 6ff5579 the frozen top's
+  `6_eco` splits a leaf with a pin over 55 ps on the extracted routes, as
+  the ECO does; on run 22's top, by hand, that left 47.3 ps (runs/23). No
+  clean run has used it yet.
 * Top hold is +4.7 to +4.9 ps at FF after the final stage's route, under
   the flow's own floor of 6 ps, which allows for flat timing reading hold
   4 to 6 ps worse inside a block.
