@@ -198,7 +198,10 @@ route and a top sign-off run). On ce7bd54, after the last flow change
 (1508094, d3e88a0), it took 13 minutes (774 s, all 8 passed, at nice 10
 beside a clean run's top ECO and flat timing), and on 1ae683a, after the
 last flow change (830f0b4), 14 minutes (860 s, all 8 passed, at nice 10
-beside the top ECO's repair stage), against the aim of 20 minutes.
+beside the top ECO's repair stage), and on fc3c7e8, after the last flow
+change (6ff5579, 34eff50), 21 minutes (1,243 s, all 8 passed, at nice 10
+beside a clean run's channel placement and clock tree), against the aim
+of 20 minutes.
 
 Other targets: `make final-channel` and `make final-top` (each level to GDS
 and, for the channel, its views), `make signoff` (both levels and both
