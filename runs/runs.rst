@@ -427,3 +427,25 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 
      - 
+   * - 24
+     - channel
+     - 34eff50
+     - sixth make signoff from a clean checkout (frozen top's clock-pin repair): SIGNOFF PASS (recorded in the clone), release bars pass (runs/24)
+     - +10.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 99,930
+     - 
+   * - 24
+     - channel ECO
+     - 34eff50
+     - the same run: measures pass (6.17%), SIGNOFF PASS (recorded in the clone) (runs/24)
+     - +2.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - 
