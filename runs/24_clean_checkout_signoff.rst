@@ -26,6 +26,12 @@ top floorplan, SLVT, scan      PASS: widest gap 8.64 um, SLVT 0% of 33,400 cells
                                through 9 chains, scan isolation
 release bars, channel          ``make release RELEASE_CONFIGS=msec_channel`` beside the build:
                                SIGNOFF PASS, 29 checks
+release bars, channel ECO      ``make release RELEASE_CONFIGS=msec_channel_eco``: running at the
+                               time of writing
+``signoff-top``                SIGNOFF PASS, 29 checks, setup +2.96 ps, hold +6.08 ps, register
+                               clock-pin slew 48.23 ps at TT against 60, IR drop 0.99% (VDD) and
+                               0.96% (VSS) against 2.25%, slew 253 ps against 320, DRC and LVS
+                               clean (73 min)
 =============================  ====================================================================
 
 The channel and its ECO signed off at the figures of runs 22 and 23 to

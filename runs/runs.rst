@@ -449,3 +449,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 
+   * - 24
+     - top
+     - 34eff50
+     - the same run: 6_eco split one clock leaf (worst register clock pin 48.2 ps at TT); SIGNOFF PASS (recorded in the clone); floorplan, SLVT and scan checks pass (runs/24)
+     - +3.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 33,400
+     - 
