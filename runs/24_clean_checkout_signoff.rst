@@ -26,8 +26,8 @@ top floorplan, SLVT, scan      PASS: widest gap 8.64 um, SLVT 0% of 33,400 cells
                                through 9 chains, scan isolation
 release bars, channel          ``make release RELEASE_CONFIGS=msec_channel`` beside the build:
                                SIGNOFF PASS, 29 checks
-release bars, channel ECO      ``make release RELEASE_CONFIGS=msec_channel_eco``: running at the
-                               time of writing
+release bars, channel ECO      ``make release RELEASE_CONFIGS=msec_channel_eco``: SIGNOFF PASS,
+                               30 checks
 ``signoff-top``                SIGNOFF PASS, 29 checks, setup +2.96 ps, hold +6.08 ps, register
                                clock-pin slew 48.23 ps at TT against 60, IR drop 0.99% (VDD) and
                                0.96% (VSS) against 2.25%, slew 253 ps against 320, DRC and LVS
@@ -64,7 +64,23 @@ The top ECO
 The swaps and their routes left setup at -64.8 ps at SS and hold at
 -4.9 ps at FF. The first repair round found 10 register clock pins over
 55 ps at TT, split one leaf and moved 19 pins, and ended at -12.8/-3.2 ps
-with a worst register clock pin of 52.9 ps at TT.
+with a worst register clock pin of 52.9 ps at TT. The second round found
+none over 55 ps and ended at -11.8/-2.3 ps (52.8 ps at TT).
+
+The top ECO's final stage was killed by the kernel for memory at about
+09:01, 5 h 46 min into the run (``Out of memory: Killed process 7264
+(openroad.bin)``, 9.8 GB resident), and ``make`` reported
+``eco-final-top`` failed. The cause is ours: beside the run's own jobs
+(the frozen top's sign-off, flat timing and the top ECO's final stage),
+the release bars of the channel ECO and, from 08:56, of the frozen top
+were started by hand at nice 19, each about 8 to 9 GB. The used memory
+had read 36 GB at 08:44. So the sixth run did not pass whole either, and
+the top ECO's sign-off, its flat timing and ``make handoff`` were not run
+in it. A release bar run beside a clean run must wait for the run's last
+build stage, or ``make signoff`` must count it in its memory plan.
+
+The top ECO's final stage was started again by hand in the same folder
+(``make eco-top``, which reruns only the stage that failed).
 
 Hold-cell guards seen to fire
 =============================
