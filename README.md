@@ -19,10 +19,13 @@ on the frozen databases, floorplan and outline, and SLVT share. These runs
 were made stage by stage in the build folder.
 
 No `make signoff` from a clean checkout has passed whole, so the design is
-not signed off from one run, and release 1.0 is not made. Five attempts
-(runs/19 to runs/23) each stopped or failed. The fifth was stopped by a
-restart of the machine, and the first four each on a cause found and
-removed since: the detailed router's DRT-1231 on cut wire ends
+not signed off from one run, and release 1.0 is not made. Six attempts
+(runs/19 to runs/24) each stopped or failed. The sixth (runs/24, 34eff50)
+signed off the frozen channel, the channel ECO and the frozen top in one
+run, and then the kernel killed the top ECO's final stage for memory,
+beside release bars started by hand. The fifth was stopped by a restart
+of the machine, and the first four each on a cause found and removed
+since: the detailed router's DRT-1231 on cut wire ends
 (runs/19, runs/20), a hold endpoint in the top's final stage (runs/20),
 the port budgets' reference register picked before the SPEF was read
 (runs/21), the kernel's memory killer (runs/21), the top ECO's clock-pin
@@ -142,15 +145,22 @@ Open (the first also in signoff/pending):
   endpoint that one HB4 left at +3.9 ps of hold with 620.8 ps of setup
   (hold cells in series since 830f0b4). runs/23 (2248c7c) was stopped
   by a machine restart after 3 h 20 min, with the frozen channel signed
-  off and the top's final stage at +6.5/+6.0 ps. The whole run of runs/21
+  off and the top's final stage at +6.5/+6.0 ps. runs/24 (34eff50) gave
+  SIGNOFF PASS for the frozen channel (+10.26/+7.25 ps), the channel ECO
+  (+2.92/+8.69 ps) and the frozen top (+2.96/+6.08 ps), each recorded in
+  the clone, and the release bars of both channel databases passed; the
+  kernel then killed the top ECO's final stage for memory, 5 h 46 min in,
+  when release bars started by hand beside the run had taken the machine
+  to its limit. The whole run of runs/21
   took 288 minutes, within the aim of about five hours.
 * On runs/22's frozen top, carried on by hand, the routes left one leaf at
   59.69 ps of register clock-pin slew at TT against the limit of 60
   (SIGNOFF PASS, not recorded), since the frozen flow repaired clock-pin
   slew only at the clock tree stage. Since 6ff5579 the frozen top's
   `6_eco` splits a leaf with a pin over 55 ps on the extracted routes, as
-  the ECO does; on run 22's top, by hand, that left 47.3 ps (runs/23). No
-  clean run has used it yet.
+  the ECO does; on run 22's top, by hand, that left 47.3 ps (runs/23),
+  and in runs/24 it split one leaf and the frozen top signed off at
+  48.23 ps (the item stays listed until a clean run passes whole).
 * Top hold is +4.7 to +4.9 ps at FF after the final stage's route, under
   the flow's own floor of 6 ps, which allows for flat timing reading hold
   4 to 6 ps worse inside a block.
