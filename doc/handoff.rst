@@ -260,7 +260,7 @@ only through the top.
    * - Once a port's frame has started on egress (its last beat or 8 of its
        beats are queued), its remaining beats arrive at no less than the
        port's line rate, one beat in 52 cycles on average and no gap longer
-       than 100 cycles.
+       than 100 cycles while ``ing_pause[p]`` is low.
      - interface.rst, "Ingress stream (west edge)"
    * - A register access is a four-phase handshake on ``reg_clk``. The host
        holds ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``

@@ -20,7 +20,8 @@ significant byte first, as on the wire. Ports are numbered 0 to 47; port p
 belongs to channel ``p / 6`` and is local port ``p % 6`` there. Each channel
 has 32 associations (secure associations, SA), numbered 0 to 31 within the
 channel. A register address is a byte address; registers are 32 bits wide
-and word aligned (``csr_addr[1:0]`` is ignored).
+and word aligned (``csr_addr[1:0]`` is ignored). A register that holds bytes
+of a key, SCI, salt or SSCI carries the lowest-numbered byte in bits 31:24.
 
 Clocks and resets
 =================
@@ -99,26 +100,29 @@ interleaved beat by beat. Frames carry no FCS (the MAC appends it) and are
 association is not valid when its first beat is taken is dropped whole and
 counted (``DROP_INVALID``).
 
-Each port has its own queue of 85 beats and of 8 frames. ``ing_pause[p]``
-rises when port p's queue has fewer than 36 free beats or fewer than 7 free
-frame slots (that is, once a second frame is queued behind the one being
-sent). The traffic manager keeps two rules for each port: it sends no
-beat of the port later than 8 cycles after it sees ``ing_pause[p]`` high, and
-it starts at most 2 frames of the port in any 16 consecutive cycles (far
-above line rate, which allows one minimum-size frame in about 280 cycles).
-The block never drops a beat. If a beat arrives for a port whose queue is
-full, the block stalls the whole stream (``ing_ready`` low) until that beat
-fits, because ``ing_ready`` is shared by all 48 ports. A traffic manager that
-keeps both rules never causes this: ``ing_pause`` reaches it 2 cycles after
-the queue crosses its threshold and its beats reach the queue about 4 cycles
-after they are taken, so at most 14 beats and 2 frames arrive after the
-pause point, and the queue still has room for them.
+Each port's queue holds 85 beats and 8 frames, and stops taking new beats
+once it holds 70 beats or 5 frames, keeping the rest for beats already on
+their way. A beat for such a port waits, and the whole stream stalls
+(``ing_ready`` low) until the queue takes it, because ``ing_ready`` is shared
+by all 48 ports. The block never drops a beat for want of room.
+
+``ing_pause[p]`` rises when port p's queue has fewer than 36 free beats or
+fewer than 7 free frame slots (that is, once a second frame is queued behind
+the one being sent). The traffic manager keeps two rules for each port: it
+sends no beat of the port later than 8 cycles after it sees ``ing_pause[p]``
+high, and it starts at most 2 frames of the port in any 16 consecutive
+cycles (far above line rate, which allows one minimum-size frame in about
+280 cycles). A traffic manager that keeps both rules never stalls the
+stream. ``ing_pause`` reaches it 2 cycles after the queue crosses its
+threshold and its beats reach the queue about 4 cycles after they are
+taken, so at most 14 beats and 2 frames arrive after the pause point, and
+the queue takes them all.
 
 A port's frame starts on egress once its last beat, or 8 of its beats, are in
 the queue. From then on, the traffic manager must deliver the remaining beats
 of that frame at no less than the port's line rate (one beat in 52 cycles on
-average, and no gap longer than 100 cycles), or the MAC may run dry inside
-the frame.
+average, and no gap longer than 100 cycles while ``ing_pause[p]`` is low), or
+the MAC may run dry inside the frame.
 
 Egress stream and credits (east edge)
 =====================================
@@ -146,13 +150,13 @@ Egress stream and credits (east edge)
      - valid bytes of the last beat, left aligned; 0 means 16
    * - ``crd_return[47:0]``
      - in
-     - a one-cycle pulse on bit p returns one beat slot of port p's transmit
-       FIFO
+     - each cycle in which bit p is high returns one beat slot of port p's
+       transmit FIFO
 
 Beats of different ports interleave on egress; the beats of one port's frame
 are in order and frames of one port are in the order of ingress. The block
 keeps a credit counter for each port. It starts at zero after reset, rises
-by one for each ``crd_return`` pulse and falls by one for each beat committed
+by one for each returned slot and falls by one for each beat committed
 to that port, which is when the channel schedules the beat, before it
 leaves; a return and a commit in the same cycle leave it unchanged. The
 block never sends more beats to a port than it has received credits, so the
@@ -227,19 +231,21 @@ Packet numbers
 
 Each association holds the next PN to use. A frame takes that PN when it
 starts, and the association's PN becomes PN + 1. The limit is 2^32 - 1 for a
-plain association and 2^64 - 1 for an XPN association. A frame that takes
-the limit itself is sent; the PN is then left at the limit and the
-association's ``EXHAUSTED`` bit is set. A frame that takes its PN while
-``EXHAUSTED`` is set, or whose PN is above 2^32 - 1 on a plain association, is
-not sent. Since the frame that takes the limit sets ``EXHAUSTED``, every later
-frame of the association is discarded, including one that starts in the
+plain association and 2^64 - 1 for an XPN association. A frame that takes the
+limit itself is sent; the PN is then left at the limit and the association's
+``EXHAUSTED`` bit is set. A frame that takes its PN while ``EXHAUSTED`` is set
+is not sent. Since the frame that takes the limit sets ``EXHAUSTED``, every
+later frame of the association is discarded, including one that starts in the
 next cycle: its beats are discarded from the queue, it takes no credit, and
-``DROP_EXHAUSTED`` counts it. ``THRESHOLD`` is set when a frame takes a PN equal
-to or above the channel's ``PN_THRESHOLD``. Writing the PN clears both bits.
-The block does not check that a written PN is new: software must install a
-new key before it writes a PN at or below one already used under the
-installed key. ``PN_HI`` and ``PN_LO`` are read separately, so software reads
-them while the association carries no traffic, or the pair may be torn.
+``DROP_EXHAUSTED`` counts it. A frame of a plain association whose PN is above
+2^32 - 1 is discarded as an exhausted one is and counted in
+``DROP_EXHAUSTED``, and ``EXHAUSTED`` and the PN stay as they are.
+``THRESHOLD`` is set when a frame takes a PN equal to or above the channel's
+``PN_THRESHOLD``. Writing the PN clears both bits. The block does not check
+that a written PN is new: software must install a new key before it writes a
+PN at or below one already used under the installed key. ``PN_HI`` and
+``PN_LO`` are read separately, so software reads them while the association
+carries no traffic, or the pair may be torn.
 
 Two ports may use one association. Their frames take PNs in the order in
 which they start, each exactly once.
@@ -291,11 +297,16 @@ returns its status in ``csr_rdata``:
    * - 2
      - read-only or unmapped address; nothing changed
 
-A read of an unmapped address returns 0. A key installation takes up to 60
-``core_clk`` cycles; other accesses complete in a few.
+A read of an unmapped address returns 0. Outside resets, ``csr_ack`` rises
+within 11 ``reg_clk`` cycles of ``csr_req`` rising for a read or write, and
+within 11 ``reg_clk`` cycles plus 60 ``core_clk`` cycles for a ``KEY_INSTALL``
+write.
 
 Register map
 ============
+
+Bits that a register's description does not name read as 0 and are
+ignored when written.
 
 Global registers (``0x0000`` to ``0x0FFF``)
 ------------------------------------------
@@ -323,8 +334,8 @@ Global registers (``0x0000`` to ``0x0FFF``)
      - ``KEY_k`` (k = 0..7)
      - RW
      - 0
-     - key staging: ``KEY_0`` holds key bytes 0 to 3 (byte 0 in bits 31:24);
-       AES-128 uses ``KEY_0`` to ``KEY_3``
+     - key staging: ``KEY_0`` holds key bytes 0 to 3, ``KEY_7`` bytes 28 to
+       31; AES-128 uses ``KEY_0`` to ``KEY_3``
    * - 0x0030
      - ``KEY_CONTROL``
      - RW
@@ -366,7 +377,8 @@ Channel registers (channel c at ``0x1000 * (c + 1)``, c = 0..7)
      - ``KEY_INSTALL``
      - WO
      - 
-     - [4:0] association: installs the staged key (``KEY_k``, ``KEY_CONTROL``)
+     - [4:0] association: installs the staged key (``KEY_k``, ``KEY_CONTROL``);
+       reads as 0
    * - 0x014
      - ``EXHAUSTED``
      - RO
@@ -398,48 +410,51 @@ Association a of channel c sits at ``0x1000 * (c + 1) + 0x800 + 0x40 * a``:
    * - 0x04
      - ``SCI_HI``
      - RW
-     - 0
+     - undefined
      - SCI bytes 0 to 3
    * - 0x08
      - ``SCI_LO``
      - RW
-     - 0
+     - undefined
      - SCI bytes 4 to 7
    * - 0x0C
      - ``PN_HI``
      - RW
-     - 0
+     - undefined
      - write: stages PN bits 63:32 in the channel's one staging register,
        shared by its associations and cleared by reset and by every ``PN_LO``
        write that is done; read: the association's PN bits 63:32
    * - 0x10
      - ``PN_LO``
      - RW
-     - 0
+     - undefined
      - write: sets the PN to the staged high word and this low word in one
        step; read: PN bits 31:0
    * - 0x14, 0x18, 0x1C
      - ``SALT_0``, ``SALT_1``, ``SALT_2``
      - RW
-     - 0
+     - undefined
      - XPN salt bytes 0 to 3, 4 to 7, 8 to 11
    * - 0x20
      - ``SSCI``
      - RW
-     - 0
+     - undefined
      - XPN short SCI
    * - 0x24
      - ``IN_FLIGHT``
      - RO
      - 0
      - frames of this association in the channel, from first beat taken to
-       last beat sent or discarded
+       last beat sent or discarded; a frame dropped at ingress for an invalid
+       association is not counted
 
 The association's key, SCI, PN (``PN_HI`` as well as ``PN_LO``), salt and
 SSCI can be written, and its key installed, only while ``VALID`` is clear and
 ``IN_FLIGHT`` is zero. Otherwise the write is refused (status 1) and changes
 nothing. A ``CONFIG`` write that changes only ``VALID``, or nothing, is always
-done. One that changes ``XPN``, ``SCI`` or ``AN`` follows the rule above.
+done. One that changes ``XPN``, ``SCI`` or ``AN`` follows the rule above,
+judged on ``VALID`` as it was before the write, so one write may set ``VALID``
+and change them together.
 Global registers and ``PN_THRESHOLD`` return to their reset values on a core
 reset. The association's state words and key are
 undefined after reset until written.
@@ -477,8 +492,9 @@ Where requests meet
      - Both are counted; the counter does not change.
    * - Two frames of one port
      - Sent in the order they arrived, never interleaved.
-   * - An ingress beat for a full queue
-     - ``ing_ready`` falls for all ports until the beat fits.
+   * - An ingress beat for a port whose queue holds 70 beats or 5 frames
+     - The beat waits and ``ing_ready`` falls for all ports until the queue
+       takes it.
 
 Resets
 ======
@@ -488,21 +504,25 @@ flags and counters (state words and keys keep no defined value), credit
 counters, and the core half of the register port. The reset passes a
 two-flop synchronizer and a registered tree, so it takes effect at most 5
 cycles after ``core_rst_n`` falls. From then until 8 cycles after it rises,
-``ing_ready`` and ``egr_valid`` are low; credit returns are ignored as the MAC
-group paragraph above states.
+``ing_ready`` and ``egr_valid`` are low, and ``ing_ready`` is high again by
+cycle 10, with the cycles counted as in the credit paragraph above (cycle 0
+is the one in which ``core_rst_n`` rises). Credit returns are ignored as
+that paragraph states.
 Beats taken before the reset took effect are lost with the rest of the
 queues. A frame in progress on egress is cut short: the MAC
 group is reset with the block and discards it. A register access in progress
 is held: the ``reg_clk`` half keeps the request, and the core half performs it
 after its reset, on the reset state.
 
-``reg_rst_n`` resets the ``reg_clk`` half of the register port alone. An
-access in progress is abandoned (``csr_ack`` low); if the core half has
-already taken it, the core half completes it and discards the
-acknowledgement. After ``reg_rst_n`` rises, the ``reg_clk`` half takes no new
-request until the core half reports itself idle, which takes at most 6
-``reg_clk`` cycles plus the remainder of an access already taken (up to 60
-``core_clk`` cycles for a key installation). The host may raise ``csr_req`` in
-the first cycle after the reset; it is simply acknowledged later.
+``reg_rst_n`` resets the ``reg_clk`` half of the register port alone. It takes
+effect at most 3 ``reg_clk`` cycles after it falls, and ``csr_ack`` is low
+from then on until an access made after the reset completes. An access in
+progress is abandoned, and if the core half has already taken it, the core
+half completes it and discards the acknowledgement. After ``reg_rst_n`` rises,
+the ``reg_clk`` half takes no new request until the core half reports itself
+idle, which takes at most 6 ``reg_clk`` cycles plus the remainder of an access
+already taken (up to 60 ``core_clk`` cycles for a key installation). The host
+may raise ``csr_req`` in the first cycle after the reset; it is simply
+acknowledged later.
 
 Both resets together return the block to its reset state.

@@ -58,12 +58,13 @@ sends it along the spine to the channel that owns the port (ports 6c to
 buffer, one queue of 85 beats and 8 frame descriptors per port.
 
 When a port has a queued frame and a credit, the channel's scheduler issues
-jobs for it, one per egress beat. A job reads its beat from the frame buffer
-while the counter block for it is formed. The counter block passes through
-the two AES round units, and the keystream that comes out is XORed with the
-plaintext, realigned behind the SecTAG, hashed by GHASH and queued for the
-egress merge. The top grants one channel a cycle, merges the granted beat
-onto the spine and sends it out on the east edge.
+jobs for it, one per egress beat. A job for user data reads its beat from the
+frame buffer while its counter block is formed, and the ICV job forms the
+block for E(K,J0). The counter block passes through the two AES round units,
+and the keystream that comes out is XORed with the plaintext, realigned behind
+the SecTAG, hashed by GHASH and queued for the egress merge. The top grants
+one channel a cycle, merges the granted beat onto the spine and sends it out
+on the east edge.
 
 Channel units
 =============
@@ -160,14 +161,28 @@ and ``CAPABILITY`` reports D.
 Throughput
 ==========
 
-A 2.5 Gb/s port moves one 16-byte beat in 16 x 8 / 2.5 = 51.2 ns, which is
-52.8 cycles, so six ports need one beat every 8.8 cycles of the channel.
-Against wire time (preamble and gap, 20 bytes a frame, included) a 64-byte
-frame with SCI (60 bytes from the queue, 92 on egress) is 6 egress beats
-plus the E(K,J0) block and one setup bubble in 383 cycles a port, and a
-1518-byte frame 97 beats in 5,180 cycles. At 7 cycles a block, six such
-ports load the channel to about 86% with short frames and 80% with long
-ones. AES-128 at 5 cycles a block loads it less.
+Throughput counts AES blocks: each 16 bytes of user data, and E(K,J0) once a
+frame. A channel with frames waiting encrypts one every 7 cycles (AES-256) or
+5 (AES-128). The SecTAG and ICV beats take no cipher slot, and each frame
+adds a setup of a few cycles.
+
+GHASH sets the shortest interval between two frames of a channel. Its
+multiplier is shared by the six ports and takes 128/D = 4 cycles for every
+block it hashes, and even a 14-byte frame hashes four (two AAD blocks, one
+data block and the length block). A channel therefore finishes at most one
+frame every 16 cycles, whatever the key length. With AES-128, GHASH rather
+than the cipher sets the pace for frames of fewer than 7 data blocks, since a
+frame of B data blocks costs 4 x (B + 3) cycles of GHASH against 5 x (B + 1)
+of cipher.
+
+A byte lasts 3.2 ns on a 2.5 Gb/s line, which is 3.3 cycles. Against wire
+time (preamble and gap, 20 bytes a frame, included) a 64-byte frame with SCI
+(60 bytes from the queue, 92 on egress) lasts 383 cycles on its port and
+needs 4 blocks, 28 cycles with AES-256 plus its setup. A 1518-byte frame
+lasts 5,180 cycles and needs 95 blocks, 665 cycles. Six such ports load the
+channel to about 45% with short frames and 77% with long ones, and no frame
+length loads it above 79% (reached near 2,000 bytes). AES-128 loads it at
+most 56%.
 
 The egress bus carries 132 Gb/s (128 bits at 1.03125 GHz) for 120 Gb/s of
 ports, and the ingress bus the same for less, since the SecTAG and ICV are
@@ -296,7 +311,8 @@ are not on a frame's path. Each adds one cycle out and one back, so a
 channel register access takes two cycles more than without them and a key
 installation four. In simulation of the top with its real channels an
 AES-256 installation takes 55 cycles from the core half taking the access
-to its acknowledge (51 without the stages), within the specification's 60.
+to its acknowledge (51 without the stages), within the 60 ``core_clk`` cycles
+that the specification allows an installation.
 That also rules out a second cycle per round key in the key expansion,
 which would add 14 cycles for AES-256. A pair stage passes read data only
 from a channel that answers, so the register port takes the OR of the four

@@ -170,7 +170,7 @@ reason = "request payload, loaded on the edge that raises the request and held u
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_regs.cross_rdata*"]
-reason = "read data, held from before the acknowledge rises until the next request; the reg_clk side loads it only on the synchronized acknowledge"
+reason = "read data, loaded with the acknowledge and held until the next request; the reg_clk side samples it only after the acknowledge has passed its two-flop synchronizer, more than two reg_clk cycles after the core_clk edge that launched both, and the data settles within the 969.7 ps bound on core-to-register paths"
 
 # Coverage exclusions
 [[coverage.exclude]]

@@ -76,8 +76,8 @@ rest on the typical-only SRAM views, so they are estimates.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | channel: setup +10.3 ps, hold +6.9 ps (FF); top: setup +6.6 ps (SS), hold +4.8 ps (FF), every mode and corner (recorded sign-off runs); flat timing: setup +7.3 ps, hold +4.8 ps, 6 of 6 sessions pass. From a clean checkout: channel +10.3/+7.2 ps, top +5.5/+4.7 ps, each SIGNOFF PASS (the run as a whole failed, see below) | runs/12 (60f8520); runs/16 (cb1a810); runs/21 (1508094) |
 | Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 6.6 ps; the ECOs took the update at +6.3 ps (channel, 6.18% changed) and +5.8 ps (top, 7.20% changed) | runs/12, runs/16, runs/14, runs/18 |
-| AES-256 block interval | max(7, 128/D) = 7 cycles | 7 | bench `throughput`, a3d5c67 |
-| AES-128 block interval | max(5, 128/D) = 5 cycles | 5 | bench `throughput`, a3d5c67 |
+| AES-256 block interval (a block is 16 bytes of user data, or a frame's E(K,J0)) | max(7, 128/D) = 7 cycles | 7, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
+| AES-128 block interval (the same blocks) | max(5, 128/D) = 5 cycles | 5, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
 | Credit return to first beat, AES-256 | at most 42 cycles | 13 | bench `latency`, a3d5c67 |
 | Contended credit to beat | at most 150 cycles (specification's own) | 126 | bench `latency`, a3d5c67 |
