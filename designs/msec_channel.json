@@ -85,7 +85,8 @@
       "+test=credits",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=stalled_stream"
     ]
   },
   "flow": {

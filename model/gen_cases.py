@@ -838,8 +838,68 @@ def both_resets():
     return case
 
 
+def stalled_stream():
+    case = Case("stalled_stream", 12)
+    queued = 7
+    extra = 3
+    release_delay = 100
+    released = 400
+    # Stalled port, late port, and whether the late port's association is
+    # valid when its frame is taken
+    subcases = ((0, 1, True), (2, 3, False), (4, 7, True), (5, 8, False))
+
+    # The stalled ports use their own associations in channel 0, the late
+    # ports association 1 of channel 0 or 1
+    for number, (stalled, _, _) in enumerate(subcases):
+        settings = case.settings(sci_enable=number % 2 == 0, an=number % 4)
+        case.association(case.setup, 0, local(stalled), case.key(16 if number % 2 else 32), **settings)
+    for channel, key_length in ((0, 32), (1, 16)):
+        settings = case.settings(sci_enable=True, an=channel + 1, pn=0x1000 * (channel + 1))
+        case.association(case.setup, channel, 1, case.key(key_length), **settings)
+
+    for number, (stalled, late, valid) in enumerate(subcases):
+        base = m.association_base(channel_of(late), 1)
+        held = {}
+        for later, other, _ in subcases[number + 1:]:
+            held.update({later: (0, 0), other: (0, 0)})
+
+        frames = [case.frame(stalled, local(stalled), case.rng.randrange(14, 17)) for _ in range(queued + extra)]
+        frames.append(case.frame(late, 1, case.rng.randrange(14, 17)))
+        tickets = [case.take(frame) for frame in frames]
+
+        # Stall phase, while the late frame waits behind the stalled beat
+        phase = case.phase(TAKEN, {late: (1, 0), **held})
+        config = writable(case, base)
+        if valid:
+            phase.write(base + m.REG_CONFIG, config & ~m.CONFIG_VALID)
+            phase.read(base + m.REG_IN_FLIGHT)
+            phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
+        else:
+            phase.read(base + m.REG_IN_FLIGHT)
+            phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
+            phase.write(base + m.REG_CONFIG, config | m.CONFIG_VALID)
+
+        for ticket, frame in zip(tickets, frames):
+            case.start(ticket, frame)
+
+        # Check phase, once the stalled port's frames have left
+        check = case.phase(DRAINED, {stalled: (queued + extra, 0), **held})
+        check.read(base + m.REG_IN_FLIGHT)
+        check.read(m.channel_base(channel_of(late)) + m.REG_DROP_INVALID)
+        check.read(base + m.REG_PN_LO)
+        case.words += [stalled, late]
+
+    case.words = [len(subcases), release_delay, released, queued] + case.words
+    for channel in (0, 1):
+        case.final.read(m.channel_base(channel) + m.REG_DROP_INVALID)
+        case.final.read(m.association_base(channel, 1) + m.REG_CONFIG)
+    for stalled, _, _ in subcases:
+        case.final.read(m.association_base(0, local(stalled)) + m.REG_PN_LO)
+    return case
+
+
 TESTS = [workload, throughput, latency, contexts, lengths, packet_numbers, register_rules,
-         credits, core_reset, reg_reset, both_resets]
+         credits, core_reset, reg_reset, both_resets, stalled_stream]
 
 
 def main():

@@ -18,6 +18,7 @@ module msec_tb_monitor
 );
 
   localparam int STALLS_PRINTED = 4;
+  localparam int STALL_GAP = 16;
 
   // Reset state
   int      low_cycles = 0;
@@ -39,6 +40,15 @@ module msec_tb_monitor
   longint pause_fell [NUM_PORTS];
   longint pause_rise [NUM_PORTS];
   bit     pause_rose [NUM_PORTS];
+
+  // Stalled-stream run: ports that may ignore ing_pause, and one stall that
+  // may happen while stall_allowed is set. ing_ready may rise for a cycle
+  // inside that stall, so low cycles less than STALL_GAP apart count as one.
+  bit     pause_exempt [NUM_PORTS];
+  bit     stall_allowed = 0;
+  int     allowed_cycles = 0;
+  longint allowed_first = 0;
+  longint allowed_last = 0;
 
   // Frame starts taken on ingress
   bit     in_frame [NUM_PORTS];
@@ -62,6 +72,7 @@ module msec_tb_monitor
       pause_fell[p] = 0;
       pause_rise[p] = 0;
       pause_rose[p] = 0;
+      pause_exempt[p] = 0;
       in_frame[p] = 0;
       start_oldest[p] = 0;
       for (int k = 0; k < FRAME_START_LIMIT; k++) begin
@@ -131,7 +142,14 @@ module msec_tb_monitor
       // outside a reset. The check starts once ing_ready has been high after
       // the reset, since the specification bounds only the quiet window.
       if (core_rst_n && high_cycles > RESET_QUIET_CYCLES && ready_seen) begin
-        if (!ing_ready) begin
+        if (!ing_ready && stall_cycles == 0 && stall_allowed
+            && (allowed_cycles == 0 || cycle - allowed_last < longint'(STALL_GAP))) begin
+          if (allowed_cycles == 0) begin
+            allowed_first = cycle;
+          end
+          allowed_last = cycle;
+          allowed_cycles++;
+        end else if (!ing_ready) begin
           if (stall_cycles == 0) begin
             stalls++;
             stall_start = cycle;
@@ -163,7 +181,7 @@ module msec_tb_monitor
     // Traffic manager rules, so that a stall is never the bench's own doing
     if (ing_valid && ing_ready && int'(ing_port) < NUM_PORTS) begin
       port = int'(ing_port);
-      if (pause_recent[PAUSE_REACTION_CYCLES][port] === 1'b1) begin
+      if (pause_recent[PAUSE_REACTION_CYCLES][port] === 1'b1 && !pause_exempt[port]) begin
         rule_breaks++;
         fail($sformatf("bench traffic manager: beat of port %0d sent %0d cycles after its ing_pause was high",
                        port, PAUSE_REACTION_CYCLES + 1));
@@ -244,6 +262,20 @@ module msec_tb_monitor
                      msec_tb.u_checker.port_beats_out[stall_port], stall_history, stall_paused));
     end
     stall_cycles = 0;
+  endfunction
+
+  function automatic void close_allowed_stall();
+    if (allowed_cycles > 0) begin
+      stalls++;
+      stall_total += allowed_cycles;
+      if (allowed_cycles > longest_stall) begin
+        longest_stall = allowed_cycles;
+      end
+      note($sformatf("ing_ready low in %0d cycles from cycle %0d to %0d, the stall this run causes",
+                     allowed_cycles, allowed_first, allowed_last));
+    end
+    stall_allowed = 0;
+    allowed_cycles = 0;
   endfunction
 
   function automatic void final_check();

@@ -191,9 +191,7 @@ module msec_tb_sequence
     apply_gates();
   endtask
 
-  task automatic run_phase(int phase);
-    string name;
-    name = $sformatf("phase%0d.hex", phase);
+  task automatic wait_trigger(int phase);
     while (!triggered(phase)) begin
       @(posedge core_clk);
       if (stalled($sformatf("the trigger of phase %0d", phase))) begin
@@ -201,6 +199,12 @@ module msec_tb_sequence
       end
     end
     note($sformatf("phase %0d starts", phase));
+  endtask
+
+  task automatic run_phase(int phase);
+    string name;
+    name = $sformatf("phase%0d.hex", phase);
+    wait_trigger(phase);
     if (phase == 1 && (test_name == "reg_reset" || test_name == "both_resets")) begin
       run_sweep(name);
     end else begin
@@ -632,6 +636,78 @@ module msec_tb_sequence
     msec_tb.u_host.run_list("final.hex", 1);
   endtask
 
+  // Own words of stalled_stream: the number of sub-cases N, the cycles from
+  // the end of a stall phase to the credits of its stalled port, the credits
+  // then returned, the stalled port's frames ahead of the late frame, and N
+  // pairs of stalled port and late port. Sub-case k has a stall phase
+  // 2k - 1 and a check phase 2k.
+  task automatic test_stalled_stream();
+    localparam int FALL_CYCLES = 40;
+    int count;
+    int stalled;
+    int late;
+    int waited;
+
+    count = int'(own(0));
+    msec_tb.u_host.run_list("setup.hex", 1);
+
+    for (int k = 0; k < count; k++) begin
+      stalled = int'(own(4 + 2 * k));
+      late = int'(own(5 + 2 * k));
+      msec_tb.u_traffic.stalled_port = stalled;
+      msec_tb.u_traffic.stalled_end = msec_tb.u_traffic.position(stalled, int'(own(3)), 0);
+      msec_tb.u_traffic.late_port = late;
+      msec_tb.u_traffic.ignore_pause[stalled] = 1;
+      msec_tb.u_monitor.stall_allowed = 1;
+      if (k == 0) begin
+        start_traffic();
+      end else begin
+        end_phase(2 * k);
+        note($sformatf("phase %0d ends", 2 * k));
+      end
+
+      // The late frame and a few more beats fit in front of the full queue,
+      // so ing_ready falls only once the stalled port's next frames have
+      // followed. The port then keeps its pause again.
+      wait_trigger(2 * k + 1);
+      waited = 0;
+      while (msec_tb.ing_ready && waited < FALL_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (msec_tb.ing_ready) begin
+        fail($sformatf("port %0d: its frame was taken, but ing_ready stayed high for %0d cycles, so it is not behind a stalled beat of port %0d",
+                       late, FALL_CYCLES, stalled));
+      end
+      msec_tb.u_traffic.ignore_pause[stalled] = 0;
+
+      msec_tb.u_host.run_list($sformatf("phase%0d.hex", 2 * k + 1), 1);
+      if (msec_tb.u_checker.port_beats_out[late] != 0) begin
+        fail($sformatf("port %0d sent a beat before the end of phase %0d, so its frame was not held behind port %0d",
+                       late, 2 * k + 1, stalled));
+      end
+      end_phase(2 * k + 1);
+      note($sformatf("phase %0d ends", 2 * k + 1));
+
+      fork
+        automatic int port = stalled;
+        begin
+          repeat (int'(own(1))) @(posedge core_clk);
+          #(core_period() * 0.3);
+          msec_tb.u_mac.allowance[port] = int'(own(2));
+        end
+      join_none
+
+      wait_trigger(2 * k + 2);
+      msec_tb.u_monitor.close_allowed_stall();
+      msec_tb.u_host.run_list($sformatf("phase%0d.hex", 2 * k + 2), 1);
+    end
+    end_phase(2 * count);
+    note($sformatf("phase %0d ends", 2 * count));
+    wait_drained();
+    msec_tb.u_host.run_list("final.hex", 1);
+  endtask
+
   function automatic int frame_slot(int port, int number);
     int index;
     index = msec_tb.u_traffic.frame_index(port, number);
@@ -790,6 +866,12 @@ module msec_tb_sequence
           msec_tb.u_checker.bound_port[p] = 1;
         end
       end
+      "stalled_stream": begin
+        for (int k = 0; k < int'(own(0)); k++) begin
+          msec_tb.u_mac.hold[int'(own(4 + 2 * k))] = 1;
+          msec_tb.u_monitor.pause_exempt[int'(own(4 + 2 * k))] = 1;
+        end
+      end
       "throughput": begin
       end
       default: begin
@@ -816,6 +898,7 @@ module msec_tb_sequence
       "latency": test_latency();
       "credits": test_credits();
       "core_reset": test_core_reset();
+      "stalled_stream": test_stalled_stream();
       default: run_case();
     endcase
     if (test_name == "workload") begin

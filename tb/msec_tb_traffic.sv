@@ -49,6 +49,15 @@ module msec_tb_traffic
   int           idle_permille = 0;
   int           urgent_cycles = 40;
 
+  // Stalled-stream run. A port with ignore_pause set keeps sending while its
+  // ing_pause is high. The late port's frame is held until the stalled port
+  // has had stalled_end beats taken and is then offered in the very next
+  // cycle, so that it lands right behind the beat that stalls the stream.
+  bit           ignore_pause [NUM_PORTS];
+  int           stalled_port = -1;
+  int           stalled_end = 0;
+  int           late_port = -1;
+
   // Progress
   int           cursor [NUM_PORTS];
   int           frame_cursor [NUM_PORTS];
@@ -74,6 +83,7 @@ module msec_tb_traffic
     ing_bytes = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       beat_limit[p] = 0;
+      ignore_pause[p] = 0;
       cursor[p] = 0;
       frame_cursor[p] = 0;
       last_take[p] = 0;
@@ -286,7 +296,10 @@ module msec_tb_traffic
     if (!enable || cursor[port] >= port_count[port] || cursor[port] >= beat_limit[port]) begin
       return 0;
     end
-    if (pause_seen[pause_lag][port]) begin
+    if (pause_seen[pause_lag][port] && !ignore_pause[port]) begin
+      return 0;
+    end
+    if (port == late_port && cursor[stalled_port] < stalled_end) begin
       return 0;
     end
     return !starts_frame(port) || start_allowed(port, now);
@@ -311,7 +324,7 @@ module msec_tb_traffic
       if (in_frame(port) && int'(cycle - last_take[port]) > longest_gap) begin
         longest_gap = int'(cycle - last_take[port]);
       end
-      if (pause_seen[PAUSE_REACTION_CYCLES - 1][port]) begin
+      if (pause_seen[PAUSE_REACTION_CYCLES - 1][port] && !ignore_pause[port]) begin
         late_beats++;
       end
       if (starts_frame(port)) begin
@@ -342,6 +355,9 @@ module msec_tb_traffic
 
     // Next offer
     chosen = -1;
+    if (late_port >= 0 && eligible(late_port, cycle)) begin
+      chosen = late_port;
+    end
     for (int i = 0; i < NUM_PORTS && chosen < 0; i++) begin
       port = (round_robin + 1 + i) % NUM_PORTS;
       if (urgent(port, cycle)) begin
