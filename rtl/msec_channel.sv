@@ -20,6 +20,8 @@ module msec_channel (
   input  logic [4:0]   in_assoc,
   input  logic         in_last,
   input  logic [3:0]   in_bytes,
+  input  logic         in_start,
+  input  logic [4:0]   in_start_assoc,
   output logic [5:0]   in_ready,
   output logic [5:0]   in_pause,
 
@@ -72,6 +74,8 @@ module msec_channel (
   logic [4:0]   in_assoc_q;
   logic         in_last_q;
   logic [3:0]   in_bytes_q;
+  logic         in_start_q;
+  logic [4:0]   in_start_assoc_q;
   logic         out_grant_q;
   logic [5:0]   crd_avail_q;
   logic         rk_valid_q;
@@ -94,6 +98,8 @@ module msec_channel (
     in_assoc_q <= in_assoc;
     in_last_q <= in_last;
     in_bytes_q <= in_bytes;
+    in_start_q <= in_start;
+    in_start_assoc_q <= in_start_assoc;
     out_grant_q <= out_grant;
     crd_avail_q <= crd_avail;
     rk_valid_q <= rk_valid;
@@ -137,6 +143,8 @@ module msec_channel (
     .in_assoc          (in_assoc_q),
     .in_last           (in_last_q),
     .in_bytes          (in_bytes_q),
+    .start_valid       (in_start_q && rst_n),
+    .start_assoc       (in_start_assoc_q),
     .assoc_valid       (assoc_valid),
     .in_ready          (in_ready),
     .in_pause          (in_pause),

@@ -4,7 +4,10 @@
 // pass through a two-entry buffer so that a job read always gets its bank,
 // except when the buffer is full and the read would take its head's bank.
 // The read request comes from flops and does not wait for the format stage's
-// accept, so every bank input is a few gates from a register.
+// accept, so every bank input is a few gates from a register. A frame is
+// judged on VALID when the top takes its first beat, which sends a start ahead
+// of the beat. The decision waits in a FIFO until the beat arrives, since the
+// beat may wait at the top behind another port's full queue.
 module msec_frame_buffer (
   // clock, synchronous active-low reset, scan
   input  logic              clk,
@@ -18,11 +21,13 @@ module msec_frame_buffer (
   input  logic [4:0]        in_assoc,
   input  logic              in_last,
   input  logic [3:0]        in_bytes,
+  input  logic              start_valid,
+  input  logic [4:0]        start_assoc,
   input  logic [31:0]       assoc_valid,
   output logic [5:0]        in_ready,
   output logic [5:0]        in_pause,
 
-  // frame events at the first beat
+  // frame events at the start
   output logic              frame_start,
   output logic [4:0]        frame_start_assoc,
   output logic              frame_dropped,
@@ -52,6 +57,33 @@ module msec_frame_buffer (
   localparam int PORTS = 6;
   localparam int QUEUE_BEATS = 85;
   localparam int DESC_DEPTH = 8;
+  localparam int START_DEPTH = 8;
+
+  // Start decisions. Up to six first beats can be between the top's FIFO and
+  // the banks, and an entry is cleared as it is used, so that a first beat
+  // without a decision is dropped.
+  logic                   start_keep;
+  logic [START_DEPTH-1:0] decision_q;
+  logic [START_DEPTH-1:0] decision_write_q;
+  logic [START_DEPTH-1:0] decision_read_q;
+  logic                   decision;
+
+  assign start_keep = assoc_valid[start_assoc];
+  assign decision = |(decision_q & decision_read_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else begin
+      frame_start <= start_valid && start_keep;
+      frame_dropped <= start_valid && !start_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_start_assoc <= start_assoc;
+  end
 
   // Ingress frame tracking
   logic [PORTS-1:0]      in_frame_q;
@@ -67,28 +99,48 @@ module msec_frame_buffer (
   logic [10:0] frame_length;
 
   assign first_beat = !in_frame_q[in_port];
-  assign keep = in_valid && (first_beat ? assoc_valid[in_assoc] : !dropping_q[in_port]);
+  assign keep = in_valid && (first_beat ? decision : !dropping_q[in_port]);
   assign beats_before = first_beat ? 7'd0 : beat_count_q[in_port];
   assign beat_number = beats_before + 7'd1;
 
   // Sixteen bytes before each earlier beat, then this beat's bytes (0 is 16)
   assign frame_length = {beats_before + 7'(in_bytes == 4'd0), in_bytes};
 
-  // Frame events leave from flops; the counts they feed lag by a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_q <= '0;
+      decision_write_q <= START_DEPTH'(1);
+      decision_read_q <= START_DEPTH'(1);
+    end else begin
+      if (in_valid && first_beat) begin
+        decision_read_q <= {decision_read_q[START_DEPTH-2:0], decision_read_q[START_DEPTH-1]};
+      end
+      if (start_valid) begin
+        decision_write_q <= {decision_write_q[START_DEPTH-2:0], decision_write_q[START_DEPTH-1]};
+      end
+      for (int k = 0; k < START_DEPTH; k++) begin
+        if (start_valid && decision_write_q[k]) begin
+          decision_q[k] <= start_keep;
+        end else if (in_valid && first_beat && decision_read_q[k]) begin
+          decision_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The descriptor's association follows a cycle after its first beat
+  logic       allocated_q;
   logic [2:0] start_port_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_start <= 1'b0;
-      frame_dropped <= 1'b0;
+      allocated_q <= 1'b0;
     end else begin
-      frame_start <= keep && first_beat;
-      frame_dropped <= in_valid && first_beat && !assoc_valid[in_assoc];
+      allocated_q <= keep && first_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_start_assoc <= in_assoc;
     start_port_q <= in_port;
   end
 
@@ -150,7 +202,7 @@ module msec_frame_buffer (
 
       msec_clock_gate u_assoc_gate (
         .clk         (clk),
-        .enable      (frame_start && (start_port_q == 3'(p)) && (desc_tail_q[p] == 3'(k + 1))),
+        .enable      (allocated_q && (start_port_q == 3'(p)) && (desc_tail_q[p] == 3'(k + 1))),
         .test_enable (scan_en),
         .gated_clk   (assoc_clk)
       );

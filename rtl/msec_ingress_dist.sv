@@ -5,7 +5,9 @@
 // and ing_ready falls once the FIFO could no longer hold the beats that may
 // still arrive. The FIFO stands with the bus registers at the spine's centre
 // and the edge registers feed it over a plain wire, so the beat's port is
-// decoded after the entries.
+// decoded after the entries. A frame's first beat also sends its association
+// straight to its channel as the beat enters the FIFO, so that the channel
+// judges VALID and counts the frame in flight however long the beat waits.
 module msec_ingress_dist (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -28,6 +30,8 @@ module msec_ingress_dist (
   output logic [4:0]            in_assoc,
   output logic                  in_last,
   output logic [3:0]            in_bytes,
+  output logic [7:0]            in_start,
+  output logic [4:0]            in_start_assoc,
   input  logic [7:0][5:0]       in_ready,
   input  logic [7:0][5:0]       in_pause
 );
@@ -166,6 +170,35 @@ module msec_ingress_dist (
   end
 
   assign ing_ready = ready_q;
+
+  // Frame starts. A port above 47 starts nothing, as its beats are dropped.
+  logic [47:0] frame_open_q;
+  logic        edge_first;
+  logic [2:0]  edge_channel;
+  logic [7:0]  start_q;
+  logic [4:0]  start_assoc_q;
+
+  assign edge_first = (edge_port_q < 6'd48) && !frame_open_q[edge_port_q];
+  assign edge_channel = 3'(edge_port_q / 6'd6);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open_q <= '0;
+      start_q <= 8'd0;
+    end else begin
+      if (push && (edge_port_q < 6'd48)) begin
+        frame_open_q[edge_port_q] <= !edge_last_q;
+      end
+      start_q <= (push && edge_first) ? (8'd1 << edge_channel) : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_assoc_q <= edge_assoc_q;
+  end
+
+  assign in_start = start_q;
+  assign in_start_assoc = start_assoc_q;
 
   // Spine bus. Data follows the head every cycle, and only the valid is
   // qualified, so the fanout enable stays off the bus.

@@ -64,6 +64,8 @@ module msec_top (
   logic [4:0]        in_assoc;
   logic              in_last;
   logic [3:0]        in_bytes;
+  logic [7:0]        in_start;
+  logic [4:0]        in_start_assoc;
   logic [7:0][5:0]   in_ready;
   logic [7:0][5:0]   in_pause;
 
@@ -95,25 +97,27 @@ module msec_top (
 
   // Ingress
   msec_ingress_dist u_ingress_dist (
-    .clk       (core_clk),
-    .rst_n     (ingress_rst_n),
-    .scan_en   (scan_en),
-    .ing_valid (ing_valid),
-    .ing_ready (ing_ready),
-    .ing_data  (ing_data),
-    .ing_port  (ing_port),
-    .ing_assoc (ing_assoc),
-    .ing_last  (ing_last),
-    .ing_bytes (ing_bytes),
-    .ing_pause (ing_pause),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .in_port   (in_port),
-    .in_assoc  (in_assoc),
-    .in_last   (in_last),
-    .in_bytes  (in_bytes),
-    .in_ready  (in_ready),
-    .in_pause  (in_pause)
+    .clk            (core_clk),
+    .rst_n          (ingress_rst_n),
+    .scan_en        (scan_en),
+    .ing_valid      (ing_valid),
+    .ing_ready      (ing_ready),
+    .ing_data       (ing_data),
+    .ing_port       (ing_port),
+    .ing_assoc      (ing_assoc),
+    .ing_last       (ing_last),
+    .ing_bytes      (ing_bytes),
+    .ing_pause      (ing_pause),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_port        (in_port),
+    .in_assoc       (in_assoc),
+    .in_last        (in_last),
+    .in_bytes       (in_bytes),
+    .in_start       (in_start),
+    .in_start_assoc (in_start_assoc),
+    .in_ready       (in_ready),
+    .in_pause       (in_pause)
   );
 
   // Egress
@@ -359,6 +363,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[0]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[0]),
     .in_pause   (in_pause[0]),
     .out_req    (out_req[0]),
@@ -397,6 +403,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[1]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[1]),
     .in_pause   (in_pause[1]),
     .out_req    (out_req[1]),
@@ -435,6 +443,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[2]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[2]),
     .in_pause   (in_pause[2]),
     .out_req    (out_req[2]),
@@ -473,6 +483,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[3]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[3]),
     .in_pause   (in_pause[3]),
     .out_req    (out_req[3]),
@@ -511,6 +523,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[4]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[4]),
     .in_pause   (in_pause[4]),
     .out_req    (out_req[4]),
@@ -549,6 +563,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[5]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[5]),
     .in_pause   (in_pause[5]),
     .out_req    (out_req[5]),
@@ -587,6 +603,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[6]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[6]),
     .in_pause   (in_pause[6]),
     .out_req    (out_req[6]),
@@ -625,6 +643,8 @@ module msec_top (
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start[7]),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready[7]),
     .in_pause   (in_pause[7]),
     .out_req    (out_req[7]),

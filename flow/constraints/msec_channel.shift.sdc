@@ -37,7 +37,7 @@ set_load 10 [all_outputs]
 # channel, 40% for the wire to or from the pin register.
 source /opt/signoff/sdc.tcl
 set spine_budget 6000
-set data_inputs [get_ports {core_rst_n in_valid in_data* in_port* in_assoc* in_last in_bytes* out_grant crd_avail* rk_valid rk_bank rk_index* rk_data* rk_last rk_aes256 cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set data_inputs [get_ports {core_rst_n in_valid in_data* in_port* in_assoc* in_last in_bytes* in_start in_start_assoc* out_grant crd_avail* rk_valid rk_bank rk_index* rk_data* rk_last rk_aes256 cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}[at_mean_arrival core_clk] -max $spine_budget $data_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 set data_outputs [get_ports {in_ready* in_pause* out_req out_valid out_data* out_port* out_last out_bytes* crd_take* rk_request cfg_done cfg_rdata*}]

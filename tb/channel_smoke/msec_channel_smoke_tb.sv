@@ -32,6 +32,8 @@ module msec_channel_smoke_tb;
   logic [4:0]   in_assoc = '0;
   logic         in_last = 1'b0;
   logic [3:0]   in_bytes = '0;
+  logic         in_start = 1'b0;
+  logic [4:0]   in_start_assoc = '0;
   logic [5:0]   in_ready;
   logic [5:0]   in_pause;
   logic         out_req;
@@ -70,6 +72,8 @@ module msec_channel_smoke_tb;
     .in_assoc   (in_assoc),
     .in_last    (in_last),
     .in_bytes   (in_bytes),
+    .in_start   (in_start),
+    .in_start_assoc (in_start_assoc),
     .in_ready   (in_ready),
     .in_pause   (in_pause),
     .out_req    (out_req),
@@ -139,9 +143,30 @@ module msec_channel_smoke_tb;
   int    pick;
   beat_t beat;
 
+  // The top sends a frame's start a cycle ahead of its first beat at the least.
+  // Beats are picked on in_ready itself and then wait a cycle for their start,
+  // so that as many beats follow a fall of in_ready as from the top.
+  logic [PORTS-1:0] frame_open = '0;
+  logic             next_valid = 1'b0;
+  beat_t            next_beat;
+  logic [2:0]       next_port;
+
   always @(posedge clk) begin
-    ready_seen <= in_ready;
-    in_valid <= 1'b0;
+    in_valid <= next_valid;
+    in_data <= next_beat.data;
+    in_port <= next_port;
+    in_assoc <= next_beat.assoc;
+    in_last <= next_beat.last;
+    in_bytes <= next_beat.bytes;
+  end
+
+  always @(posedge clk) begin
+    ready_seen = in_ready;
+    next_valid <= 1'b0;
+    in_start <= 1'b0;
+    if (!core_rst_n) begin
+      frame_open <= '0;
+    end
     pick = -1;
     for (int k = 1; k <= PORTS; k++) begin
       if ((pick < 0) && core_rst_n && ready_seen[(ingress_last_port + k) % PORTS] && (ingress_size((ingress_last_port + k) % PORTS) != 0)) begin
@@ -151,12 +176,12 @@ module msec_channel_smoke_tb;
     if (pick >= 0) begin
       beat = ingress_ring[pick][ingress_head[pick] % RING];
       ingress_head[pick]++;
-      in_valid <= 1'b1;
-      in_data <= beat.data;
-      in_port <= 3'(pick);
-      in_assoc <= beat.assoc;
-      in_last <= beat.last;
-      in_bytes <= beat.bytes;
+      next_valid <= 1'b1;
+      next_beat <= beat;
+      next_port <= 3'(pick);
+      in_start <= !frame_open[pick];
+      in_start_assoc <= beat.assoc;
+      frame_open[pick] <= !beat.last;
       ingress_last_port = pick;
     end
   end

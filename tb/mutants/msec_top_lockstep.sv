@@ -143,7 +143,7 @@ module msec_top (
   `undef LOCKSTEP_CHANNEL
 
   // Channel inputs, which only a mutant of the top itself can change
-  `define LOCKSTEP_CHANNEL_IN(c) {c.in_valid, c.in_data, c.in_port, c.in_assoc, c.in_last, c.in_bytes, \
+  `define LOCKSTEP_CHANNEL_IN(c) {c.in_valid, c.in_data, c.in_port, c.in_assoc, c.in_last, c.in_bytes, c.in_start, c.in_start_assoc, \
     c.out_grant, c.crd_avail, c.rk_valid, c.rk_bank, c.rk_index, c.rk_data, c.rk_last, c.rk_aes256, \
     c.cfg_valid, c.cfg_write, c.cfg_addr, c.cfg_wdata}
 

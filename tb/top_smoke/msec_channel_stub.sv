@@ -12,6 +12,8 @@ module msec_channel (
   input  logic [4:0]   in_assoc,
   input  logic         in_last,
   input  logic [3:0]   in_bytes,
+  input  logic         in_start,
+  input  logic [4:0]   in_start_assoc,
   output logic [5:0]   in_ready,
   output logic [5:0]   in_pause,
 
@@ -102,6 +104,31 @@ module msec_channel (
   int unsigned rk_count_last;
   logic [127:0] rk_mem [2][8];
   logic         rk_aes256_seen;
+
+  // Every first beat comes at least a cycle after its own start
+  logic [5:0] frame_open;
+  logic [4:0] start_assocs [$];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      frame_open <= '0;
+      start_assocs.delete();
+    end else begin
+      if (in_valid && (in_port < 3'd6)) begin
+        frame_open[in_port] <= !in_last;
+        if (!frame_open[in_port]) begin
+          if (start_assocs.size() == 0) begin
+            fail($sformatf("channel %0d port %0d: first beat without an earlier start", channel_index, in_port));
+          end else if (start_assocs.pop_front() != in_assoc) begin
+            fail($sformatf("channel %0d port %0d: start and first beat differ in association", channel_index, in_port));
+          end
+        end
+      end
+      if (in_start) begin
+        start_assocs.push_back(in_start_assoc);
+      end
+    end
+  end
 
   // Latency from a take to the fall of crd_avail at the pin
   logic [5:0]  avail_prev;
