@@ -306,6 +306,19 @@ entries can take the beat in the edge register, the beat offered this
 cycle and the one offered next cycle, so a steady stream flows at one beat
 a cycle with one beat waiting, as before the change.
 
+A frame is judged on ``VALID`` in the cycle its first beat is taken, not
+when the beat reaches its channel, because the beat can wait in the skid
+buffer for as long as another port's full queue holds the head. As the
+first beat enters the skid buffer, the top sends the frame's association to
+its channel on its own wires (``in_start`` and ``in_start_assoc``), which
+have no queue to wait in. The channel reads ``VALID`` there, counts the
+frame in ``IN_FLIGHT`` or in ``DROP_INVALID`` at once, and keeps its decision
+in an eight-entry FIFO until the beat arrives. At most six first beats can
+be between the skid buffer and the frame buffer (four entries, the bus
+register and the channel's pin register), and the start reaches the
+channel at least a cycle ahead of its beat. Starts and beats of one channel
+keep their order, so the FIFO needs no tag.
+
 The pair stages carry the round-key writes and the register accesses, which
 are not on a frame's path. Each adds one cycle out and one back, so a
 channel register access takes two cycles more than without them and a key
