@@ -104,7 +104,9 @@ Each port's queue holds 85 beats and 8 frames, and stops taking new beats
 once it holds 70 beats or 5 frames, keeping the rest for beats already on
 their way. A beat for such a port waits, and the whole stream stalls
 (``ing_ready`` low) until the queue takes it, because ``ing_ready`` is shared
-by all 48 ports. The block never drops a beat for want of room.
+by all 48 ports. Until four beats wait in the block, ``ing_ready`` can still
+be high in a cycle that follows one without a beat taken, and a beat taken
+then waits behind the others. The block never drops a beat for want of room.
 
 ``ing_pause[p]`` rises when port p's queue has fewer than 36 free beats or
 fewer than 7 free frame slots (that is, once a second frame is queued behind
