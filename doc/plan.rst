@@ -313,11 +313,12 @@ first beat enters the skid buffer, the top sends the frame's association to
 its channel on its own wires (``in_start`` and ``in_start_assoc``), which
 have no queue to wait in. The channel reads ``VALID`` there, counts the
 frame in ``IN_FLIGHT`` or in ``DROP_INVALID`` at once, and keeps its decision
-in an eight-entry FIFO until the beat arrives. At most six first beats can
-be between the skid buffer and the frame buffer (four entries, the bus
-register and the channel's pin register), and the start reaches the
-channel at least a cycle ahead of its beat. Starts and beats of one channel
-keep their order, so the FIFO needs no tag.
+in an eight-entry FIFO until the beat arrives. The start reaches the
+channel a cycle ahead of its beat at the least, and a decision waits only
+for a beat that was still in the skid buffer two cycles before, so at most
+four decisions wait at once, and more than one only while the head beat is
+held. Starts and beats of one channel keep their order, so the FIFO needs
+no tag.
 
 The pair stages carry the round-key writes and the register accesses, which
 are not on a frame's path. Each adds one cycle out and one back, so a

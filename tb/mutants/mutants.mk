@@ -24,7 +24,7 @@ MUTANTS_PERIOD_NS ?= 0.9697
 LOCKSTEP_EQUIVALENT ?= scheduler_phase_reset pair_cfg_addr_bit1
 LOCKSTEP_BAD ?= scheduler_phase_setup
 LOCKSTEP_RUNS ?= workload throughput latency contexts lengths packet_numbers \
-  register_rules credits core_reset reg_reset both_resets
+  register_rules credits core_reset reg_reset both_resets stalled_stream
 LOCKSTEP_ONES_RUNS ?= workload core_reset both_resets
 PROOF_EQUIVALENT ?= scheduler_phase_reset
 PROOF_BAD ?= scheduler_phase_setup
