@@ -843,57 +843,120 @@ def stalled_stream():
     queued = 7
     extra = 3
     release_delay = 100
-    released = 400
-    # Stalled port, late port, and whether the late port's association is
-    # valid when its frame is taken
-    subcases = ((0, 1, True), (2, 3, False), (4, 7, True), (5, 8, False))
+    # Sub-cases 1 to 4: stalled port, late port, and whether the late port's
+    # association is valid when its frame is taken
+    toggles = ((0, 1, True), (2, 3, False), (4, 7, True), (5, 8, False))
+    # Channel stalls: the late frames of each round (True on the valid
+    # association), and frames of the invalid port after the stall
+    rounds = (((True, False, True), 0), ((False, True, True), 1), ((True, True, False), 0),
+              ((True, False, True), 0))
+    valid_index = 8
+    invalid_index = 9
+    subcases = []
 
     # The stalled ports use their own associations in channel 0, the late
     # ports association 1 of channel 0 or 1
-    for number, (stalled, _, _) in enumerate(subcases):
+    for number, (stalled, _, _) in enumerate(toggles):
         settings = case.settings(sci_enable=number % 2 == 0, an=number % 4)
         case.association(case.setup, 0, local(stalled), case.key(16 if number % 2 else 32), **settings)
     for channel, key_length in ((0, 32), (1, 16)):
         settings = case.settings(sci_enable=True, an=channel + 1, pn=0x1000 * (channel + 1))
         case.association(case.setup, channel, 1, case.key(key_length), **settings)
 
-    for number, (stalled, late, valid) in enumerate(subcases):
-        base = m.association_base(channel_of(late), 1)
-        held = {}
-        for later, other, _ in subcases[number + 1:]:
-            held.update({later: (0, 0), other: (0, 0)})
-
+    for stalled, late, valid in toggles:
         frames = [case.frame(stalled, local(stalled), case.rng.randrange(14, 17)) for _ in range(queued + extra)]
-        frames.append(case.frame(late, 1, case.rng.randrange(14, 17)))
-        tickets = [case.take(frame) for frame in frames]
+        late_frame = case.frame(late, 1, case.rng.randrange(14, 17))
+        subcases.append({"stalled": stalled, "head": queued, "late": [late_frame],
+                         "frames": frames + [late_frame], "valid": valid})
 
-        # Stall phase, while the late frame waits behind the stalled beat
-        phase = case.phase(TAKEN, {late: (1, 0), **held})
-        config = writable(case, base)
-        if valid:
-            phase.write(base + m.REG_CONFIG, config & ~m.CONFIG_VALID)
-            phase.read(base + m.REG_IN_FLIGHT)
-            phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
-        else:
-            phase.read(base + m.REG_IN_FLIGHT)
-            phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
-            phase.write(base + m.REG_CONFIG, config | m.CONFIG_VALID)
+    # Channel stalls: local port 0 stalls on association 0, and local ports 1
+    # and 3 send the frames behind the head on a valid and an invalid one
+    for key, indices in ((case.key(16), [(channel, 0) for channel in range(1, m.CHANNELS)]),
+                         (case.key(32), [(channel, valid_index) for channel in range(m.CHANNELS)])):
+        case.setup.writes(m.key_writes(key))
+        for channel, index in indices:
+            case.setup.write(*m.install_write(channel, index))
+            settings = case.settings(sci_enable=channel % 2 == 1, an=(channel + index) % 4)
+            case.setup.writes(m.association_writes(channel, index, **settings))
 
-        for ticket, frame in zip(tickets, frames):
+    for pattern, after in rounds:
+        for channel in range(m.CHANNELS):
+            stalled, valid_port, invalid_port = (ports_of(channel)[index] for index in (0, 1, 3))
+            frames = [case.frame(stalled, 0, case.rng.randrange(14, 17)) for _ in range(queued)]
+            late = [case.frame(valid_port, valid_index, case.rng.randrange(14, 17)) if valid
+                    else case.frame(invalid_port, invalid_index, case.rng.randrange(14, 17)) for valid in pattern]
+            frames += late + [case.frame(invalid_port, invalid_index, case.rng.randrange(14, 17))
+                              for _ in range(after)]
+            subcases.append({"stalled": stalled, "head": frames[queued - 1].number + 1, "late": late,
+                             "frames": frames, "valid": None})
+
+    # Sub-cases through the model. The count of first beats that a channel
+    # has taken, modulo 8, must meet every value at a valid late frame.
+    taken = [0] * m.CHANNELS
+    covered = [set() for _ in range(m.CHANNELS)]
+
+    for number, subcase in enumerate(subcases):
+        stalled = subcase["stalled"]
+        ends = {}
+        for frame in subcase["frames"]:
+            ends[frame.port] = frame.number + 1
+
+        # Ports of later sub-cases wait at their first frame there
+        held = {}
+        for later in reversed(subcases[number + 1:]):
+            held.update({frame.port: (frame.number, 0) for frame in reversed(later["frames"])})
+
+        tickets = [case.take(frame) for frame in subcase["frames"]]
+        for frame, ticket in zip(subcase["frames"], tickets):
+            channel = channel_of(frame.port)
+            if subcase["valid"] is None and frame in subcase["late"] and ticket.accepted:
+                covered[channel].add(taken[channel] % 8)
+            taken[channel] += 1
+
+        # Stall phase, while the late frames wait behind the stalled beat
+        gates = {port: gate for port, gate in held.items() if port != stalled}
+        gates.update({frame.port: (frame.number + 1, 0) for frame in subcase["late"]})
+        phase = case.phase(TAKEN, gates)
+        if subcase["valid"] is not None:
+            base = m.association_base(channel_of(subcase["late"][0].port), 1)
+            config = writable(case, base)
+            if subcase["valid"]:
+                phase.write(base + m.REG_CONFIG, config & ~m.CONFIG_VALID)
+                phase.read(base + m.REG_IN_FLIGHT)
+                phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
+            else:
+                phase.read(base + m.REG_IN_FLIGHT)
+                phase.writes([(base + m.REG_PN_HI, 0), (base + m.REG_PN_LO, 0x100)])
+                phase.write(base + m.REG_CONFIG, config | m.CONFIG_VALID)
+
+        for frame, ticket in zip(subcase["frames"], tickets):
             case.start(ticket, frame)
 
-        # Check phase, once the stalled port's frames have left
-        check = case.phase(DRAINED, {stalled: (queued + extra, 0), **held})
-        check.read(base + m.REG_IN_FLIGHT)
-        check.read(m.channel_base(channel_of(late)) + m.REG_DROP_INVALID)
-        check.read(base + m.REG_PN_LO)
-        case.words += [stalled, late]
+        # Check phase, once the stall is over
+        gates = dict(held)
+        gates.update({port: (end, 0) for port, end in ends.items()})
+        if subcase["valid"] is not None:
+            check = case.phase(DRAINED, gates)
+            check.read(base + m.REG_IN_FLIGHT)
+            check.read(m.channel_base(channel_of(subcase["late"][0].port)) + m.REG_DROP_INVALID)
+            check.read(base + m.REG_PN_LO)
+        else:
+            case.phase(TAKEN, gates)
 
-    case.words = [len(subcases), release_delay, released, queued] + case.words
-    for channel in (0, 1):
+        late_ports = [frame.port for frame in subcase["late"]]
+        case.words += [stalled, subcase["head"], len(late_ports)] + late_ports + [NO_GATE] * (3 - len(late_ports))
+
+    for channel in range(m.CHANNELS):
+        if covered[channel] != set(range(8)):
+            raise m.ModelError(f"stalled_stream: valid late frames of channel {channel} "
+                               f"meet only counts {sorted(covered[channel])}")
+
+    case.words = [len(subcases), release_delay] + case.words
+    for channel in range(m.CHANNELS):
         case.final.read(m.channel_base(channel) + m.REG_DROP_INVALID)
+    for channel in (0, 1):
         case.final.read(m.association_base(channel, 1) + m.REG_CONFIG)
-    for stalled, _, _ in subcases:
+    for stalled, _, _ in toggles:
         case.final.read(m.association_base(0, local(stalled)) + m.REG_PN_LO)
     return case
 

@@ -58,6 +58,7 @@ module msec_tb_monitor
   // Totals
   int     resets = 0;
   int     stalls = 0;
+  int     allowed_stalls = 0;
   int     longest_stall = 0;
   longint stall_total = 0;
   int     pause_cycles = 0;
@@ -251,7 +252,7 @@ module msec_tb_monitor
       longest_stall = stall_cycles;
     end
     stall_total += stall_cycles;
-    if (stalls > STALLS_PRINTED) begin
+    if (stalls - allowed_stalls > STALLS_PRINTED) begin
       fail_again();
     end else if (stall_port < 0) begin
       fail($sformatf("ing_ready low for %0d cycles from cycle %0d with no beat offered; %s",
@@ -264,9 +265,14 @@ module msec_tb_monitor
     stall_cycles = 0;
   endfunction
 
+  function automatic bit allowed_stall_over();
+    return allowed_cycles > 0 && cycle - allowed_last >= longint'(STALL_GAP);
+  endfunction
+
   function automatic void close_allowed_stall();
     if (allowed_cycles > 0) begin
       stalls++;
+      allowed_stalls++;
       stall_total += allowed_cycles;
       if (allowed_cycles > longest_stall) begin
         longest_stall = allowed_cycles;

@@ -18,7 +18,7 @@ package msec_tb_pkg;
   // Vector storage
   localparam int MAX_WORDS = 1 << 17;
   localparam int MAX_OPS = 1 << 13;
-  localparam int MAX_PARAMS = 1024;
+  localparam int MAX_PARAMS = 4096;
   localparam int MAX_FRAME_BEATS = 130;
 
   // Word kinds of ingress.hex and expected.hex

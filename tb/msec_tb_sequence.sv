@@ -10,7 +10,7 @@ module msec_tb_sequence
   output logic reg_rst_n
 );
 
-  localparam int MAX_PHASES = 16;
+  localparam int MAX_PHASES = 80;
   localparam int STALL_LIMIT = 30000;
   localparam logic [31:0] NO_GATE = 32'hFFFFFFFF;
 
@@ -637,27 +637,52 @@ module msec_tb_sequence
   endtask
 
   // Own words of stalled_stream: the number of sub-cases N, the cycles from
-  // the end of a stall phase to the credits of its stalled port, the credits
-  // then returned, the stalled port's frames ahead of the late frame, and N
-  // pairs of stalled port and late port. Sub-case k has a stall phase
-  // 2k - 1 and a check phase 2k.
+  // the end of a stall phase to the credits of its stalled port, and for
+  // each sub-case six words from word 2 + 6k: the stalled port, the frame
+  // of that port which the late frames follow, the number of late frames,
+  // and their ports in order. Sub-case k has a stall phase 2k - 1 and a
+  // check phase 2k.
   task automatic test_stalled_stream();
     localparam int FALL_CYCLES = 40;
     int count;
-    int stalled;
+    int stall_port;
     int late;
+    int credits;
     int waited;
+    bit fell;
+    int first [NUM_PORTS];
+    int beats_before [NUM_PORTS];
 
     count = int'(own(0));
     msec_tb.u_host.run_list("setup.hex", 1);
 
     for (int k = 0; k < count; k++) begin
-      stalled = int'(own(4 + 2 * k));
-      late = int'(own(5 + 2 * k));
-      msec_tb.u_traffic.stalled_port = stalled;
-      msec_tb.u_traffic.stalled_end = msec_tb.u_traffic.position(stalled, int'(own(3)), 0);
-      msec_tb.u_traffic.late_port = late;
-      msec_tb.u_traffic.ignore_pause[stalled] = 1;
+      stall_port = int'(own(2 + 6 * k));
+      msec_tb.u_traffic.stalled_port = stall_port;
+      msec_tb.u_traffic.stalled_end = msec_tb.u_traffic.position(stall_port, int'(own(3 + 6 * k)), 0);
+      msec_tb.u_traffic.late_count = int'(own(4 + 6 * k));
+      msec_tb.u_traffic.late_next = 0;
+      for (int i = 0; i < msec_tb.u_traffic.late_count; i++) begin
+        msec_tb.u_traffic.late_ports[i] = int'(own(5 + 6 * k + i));
+      end
+      late = msec_tb.u_traffic.late_ports[msec_tb.u_traffic.late_count - 1];
+
+      // Each port of the sub-case must have sent its earlier frames first.
+      // A stalled port then holds no credits, and no beat of an earlier
+      // frame is counted against a late port.
+      for (int i = -1; i < msec_tb.u_traffic.late_count; i++) begin
+        automatic int port = (i < 0) ? stall_port : msec_tb.u_traffic.late_ports[i];
+        first[port] = msec_tb.u_traffic.frame_number(port, msec_tb.u_traffic.frame_cursor[port]);
+        while (!msec_tb.u_checker.drained_before(port, first[port])) begin
+          @(posedge core_clk);
+          if (stalled($sformatf("port %0d to send its frames before frame %0d", port, first[port]))) begin
+            finish_run();
+          end
+        end
+        beats_before[port] = msec_tb.u_checker.port_beats_out[port];
+      end
+
+      msec_tb.u_traffic.ignore_pause[stall_port] = 1;
       msec_tb.u_monitor.stall_allowed = 1;
       if (k == 0) begin
         start_traffic();
@@ -666,39 +691,56 @@ module msec_tb_sequence
         note($sformatf("phase %0d ends", 2 * k));
       end
 
-      // The late frame and a few more beats fit in front of the full queue,
-      // so ing_ready falls only once the stalled port's next frames have
-      // followed. The port then keeps its pause again.
+      // ing_ready falls once four beats wait, which may take some of the
+      // stalled port's next frames as well. The stalled port then keeps its
+      // pause again.
       wait_trigger(2 * k + 1);
       waited = 0;
       while (msec_tb.ing_ready && waited < FALL_CYCLES) begin
         @(posedge core_clk);
         waited++;
       end
-      if (msec_tb.ing_ready) begin
+      fell = !msec_tb.ing_ready;
+      if (!fell) begin
         fail($sformatf("port %0d: its frame was taken, but ing_ready stayed high for %0d cycles, so it is not behind a stalled beat of port %0d",
-                       late, FALL_CYCLES, stalled));
+                       late, FALL_CYCLES, stall_port));
       end
-      msec_tb.u_traffic.ignore_pause[stalled] = 0;
+      msec_tb.u_traffic.ignore_pause[stall_port] = 0;
 
       msec_tb.u_host.run_list($sformatf("phase%0d.hex", 2 * k + 1), 1);
-      if (msec_tb.u_checker.port_beats_out[late] != 0) begin
-        fail($sformatf("port %0d sent a beat before the end of phase %0d, so its frame was not held behind port %0d",
-                       late, 2 * k + 1, stalled));
+      for (int i = 0; i < msec_tb.u_traffic.late_count; i++) begin
+        automatic int port = msec_tb.u_traffic.late_ports[i];
+        if (msec_tb.u_checker.port_beats_out[port] != beats_before[port]) begin
+          fail($sformatf("port %0d sent a beat before the end of phase %0d, so its frame was not held behind port %0d",
+                         port, 2 * k + 1, stall_port));
+        end
       end
       end_phase(2 * k + 1);
       note($sformatf("phase %0d ends", 2 * k + 1));
 
+      // The stalled port gets exactly the credits that its frames of the
+      // sub-case take, so that it can stall again later
+      credits = 0;
+      for (int number = first[stall_port]; number < int'(gate[2 * k + 2][stall_port][31:16]); number++) begin
+        credits += msec_tb.u_checker.frame_egress_beats(stall_port, number);
+      end
       fork
-        automatic int port = stalled;
+        automatic int port = stall_port;
+        automatic int amount = credits;
         begin
           repeat (int'(own(1))) @(posedge core_clk);
           #(core_period() * 0.3);
-          msec_tb.u_mac.allowance[port] = int'(own(2));
+          msec_tb.u_mac.allowance[port] = amount;
         end
       join_none
 
       wait_trigger(2 * k + 2);
+      while (fell && !msec_tb.u_monitor.allowed_stall_over()) begin
+        @(posedge core_clk);
+        if (stalled("the end of the stall")) begin
+          finish_run();
+        end
+      end
       msec_tb.u_monitor.close_allowed_stall();
       msec_tb.u_host.run_list($sformatf("phase%0d.hex", 2 * k + 2), 1);
     end
@@ -868,8 +910,8 @@ module msec_tb_sequence
       end
       "stalled_stream": begin
         for (int k = 0; k < int'(own(0)); k++) begin
-          msec_tb.u_mac.hold[int'(own(4 + 2 * k))] = 1;
-          msec_tb.u_monitor.pause_exempt[int'(own(4 + 2 * k))] = 1;
+          msec_tb.u_mac.hold[int'(own(2 + 6 * k))] = 1;
+          msec_tb.u_monitor.pause_exempt[int'(own(2 + 6 * k))] = 1;
         end
       end
       "throughput": begin

@@ -50,13 +50,18 @@ module msec_tb_traffic
   int           urgent_cycles = 40;
 
   // Stalled-stream run. A port with ignore_pause set keeps sending while its
-  // ing_pause is high. The late port's frame is held until the stalled port
-  // has had stalled_end beats taken and is then offered in the very next
-  // cycle, so that it lands right behind the beat that stalls the stream.
+  // ing_pause is high. The late frames, one for each entry of late_ports,
+  // are held until the stalled port has had stalled_end beats taken and are
+  // then offered in list order from the very next cycle, so that they land
+  // right behind the beat that stalls the stream.
+  localparam int MAX_LATE = 3;
+
   bit           ignore_pause [NUM_PORTS];
   int           stalled_port = -1;
   int           stalled_end = 0;
-  int           late_port = -1;
+  int           late_ports [MAX_LATE];
+  int           late_count = 0;
+  int           late_next = 0;
 
   // Progress
   int           cursor [NUM_PORTS];
@@ -299,10 +304,21 @@ module msec_tb_traffic
     if (pause_seen[pause_lag][port] && !ignore_pause[port]) begin
       return 0;
     end
-    if (port == late_port && cursor[stalled_port] < stalled_end) begin
+    if (waits_late(port)) begin
       return 0;
     end
     return !starts_frame(port) || start_allowed(port, now);
+  endfunction
+
+  // A port with late frames still to come waits for the stalled beat and
+  // then for its turn
+  function automatic bit waits_late(int port);
+    for (int i = late_next; i < late_count; i++) begin
+      if (late_ports[i] == port) begin
+        return cursor[stalled_port] < stalled_end || port != late_ports[late_next];
+      end
+    end
+    return 0;
   endfunction
 
   function automatic bit urgent(int port, longint now);
@@ -338,6 +354,9 @@ module msec_tb_traffic
       if (cursor[port] == frame_end(port, frame_number(port, frame_cursor[port]))) begin
         frame_cursor[port]++;
         frames_taken++;
+        if (late_next < late_count && port == late_ports[late_next]) begin
+          late_next++;
+        end
       end
     end
 
@@ -355,8 +374,8 @@ module msec_tb_traffic
 
     // Next offer
     chosen = -1;
-    if (late_port >= 0 && eligible(late_port, cycle)) begin
-      chosen = late_port;
+    if (late_next < late_count && eligible(late_ports[late_next], cycle)) begin
+      chosen = late_ports[late_next];
     end
     for (int i = 0; i < NUM_PORTS && chosen < 0; i++) begin
       port = (round_robin + 1 + i) % NUM_PORTS;
