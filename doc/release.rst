@@ -25,22 +25,28 @@ ECO failed ``clocks`` (mended in 06b617a). The fourth, from a clean
 checkout of 06b617a (runs/22), signed off the frozen channel and the
 channel ECO with no job killed, passed the frozen channel's release bars,
 and stopped in the top's final stage on a hold endpoint that needed two
-hold cells (mended in 830f0b4).
-Every part of the run has passed on its own in the build folder, with the
-runs and commits below, and the commit of the release and its run of
-record will be written here when a clean run passes.
+hold cells (mended in 830f0b4). The fifth (runs/23) was stopped by a
+machine restart, and the sixth (runs/24) signed off three of the four
+databases before the kernel killed the top ECO's final stage for memory.
+Since 31e7522 the RTL judges a frame on ``VALID`` as its first beat is
+taken, so every database before it is of the earlier RTL. The first clean
+run of the mended design (runs/25) failed the frozen channel's sign-off on
+setup alone (-6.9 ps on one endpoint). The commit of the release and its
+run of record will be written here when a clean run passes.
 
 Version
 -------
 
-1.0, the frozen RTL (with the top's timing changes of 669eec2 and c9cc9bf)
+1.0, the frozen RTL (with the top's timing changes of 669eec2 and c9cc9bf
+and the ingress start of 31e7522)
 and the flow, ECO and hand-off scripts of main.
 
 Runs of record so far
 ---------------------
 
 Each is a recorded run of the sign-off command (runs/signoff.csv) on a
-database built stage by stage in the build folder. Timing figures rest on
+database of the RTL before 31e7522, built stage by stage in the build
+folder, so none of them stands for the design as it now is. Timing figures rest on
 the typical-only SRAM views, so they are estimates.
 
 .. list-table::

@@ -69,7 +69,15 @@ proc repair_routed {build signal_layers clock_layers adjustment label repair} {
       lappend resized $inst
     }
   }
-  if {![llength $added] && ![llength $resized]} {
+  # A pin swap changes no cell but moves nets between its pins.
+  set swapped 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && [dict get $start_nets $name] ne [net_pins $net]} {
+      incr swapped
+    }
+  }
+  if {![llength $added] && ![llength $resized] && !$swapped} {
     dict for {name wire} $stash {
       $wire attach [$block findNet $name]
     }

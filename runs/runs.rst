@@ -460,3 +460,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 33,400
      - 
+   * - 25
+     - channel
+     - 66bd61c
+     - first clean run of the mended RTL (ingress start, 31e7522): final stage -6.9 ps after 506 LVT swaps; SIGNOFF FAIL on slack alone (1 of 20,213 endpoints), every other check passes; channel scan, floorplan and SLVT checks pass (runs/25)
+     - -6.9
+     - -0.007
+     - +14.4
+     - 0
+     - 0
+     - 99,841
+     - 

@@ -27,6 +27,21 @@ route_unrouted_nets $build M2-M6 M4-M6 0.25
 set setup_swaps [vt_swap max 5 8]
 utl::info FLW 70 "$setup_swaps cells swapped to LVT for setup"
 
+# Setup by sizing and buffering
+# A path that the swaps leave under 0 ps gets repair_timing, and its changed
+# nets are routed again, as in the top's 6_eco. Run 25's route left one
+# endpoint at -6.9 ps after the swaps, a round-key stall into MixColumns
+# whose cells were all LVT already.
+set setup_repair {0 0 0 0 ""}
+if {[sta::worst_slack_cmd max] < 0} {
+  set setup_repair [repair_routed $build M2-M6 M4-M6 0.25 setup {
+    repair_timing -setup -setup_margin 5 -skip_gate_cloning -verbose
+  }]
+  report_worst_slack -max -digits 1
+}
+lassign $setup_repair added resized moved rerouted
+utl::info FLW 189 "setup repair: $added cells added, $resized resized, $moved moved, $rerouted nets routed again"
+
 # Hold buffers
 lassign [buffer_hold_endpoints $build M2-M6 M4-M6 0.25] hold_buffers rerouted route_violations
 

@@ -312,6 +312,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # A second pass after legalization takes up what it moved.
 detailed_placement
 estimate_parasitics -placement
+
+# The levelling may have put BUFx4 stages in front of a register branch at
+# the root (runs/25), which leaves that branch's pin on a net of its own.
+# The delay stages go in front of the first of them, so that every load
+# named here is on the root net.
+proc branch_top {pin} {
+  while 1 {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {![string match clock_level_* $cell]} {
+      return $pin
+    }
+    set pin [get_pins $cell/A]
+  }
+}
+set register_loads [get_pins [lsort -unique [lmap pin $register_loads {get_full_name [branch_top $pin]}]]]
 set delays 0
 set padding 0
 for {set pass 0} {$pass < 2} {incr pass} {
