@@ -74,7 +74,7 @@ FAIL on slack alone; 99,841 cells routed, SLVT 0%, utilization 55.6%).
 | Credit return to first beat, AES-256 | at most 42 cycles | 13 | bench `latency`, a3d5c67 |
 | Contended credit to beat | at most 150 cycles (specification's own) | 126 | bench `latency`, a3d5c67 |
 | Coverage, each level | 90% of lines and branches | channel 99.7% / 99.4%; top 99.76% / 99.52% after the top RTL change | runs/12; runs/15 (c9cc9bf) |
-| Mutants | sign-off bars | channel 30 of 30 (control 19 of 20); top 29 of 30 (control 19 of 20). Survivors: channel 108 and top 17, shown equivalent (tb/README.rst); top 105 in the start decisions' read select, not equivalent, open | CI on 487d059 |
+| Mutants | sign-off bars | channel 30 of 30, one more proved equivalent (control 19 of 20); top 29 of 30 (control 20 of 20). Survivors: channel 108 and top 17, shown equivalent (tb/README.rst) | CI on 042c3fd |
 | Channel cells (estimate 28,000) | sign-off size check | 81,560 synthesized, passes; 99,930 routed | runs/12 |
 | Top cells (estimate 10,000) | sign-off size check at 30,000 | 20,269 synthesized (one flop per RTL register since 97d521e); 33,169 routed | runs/16 |
 | Channel utilization | 56% | 55.7% at the floorplan, 65.9% routed; outline frozen at 214.272 x 142.560 um | runs/12 |
@@ -92,16 +92,16 @@ FAIL on slack alone; 99,841 cells routed, SLVT 0%, utilization 55.6%).
 Closed: the specification (doc/interface.rst), the reference model and its
 IEEE 802.1AE Annex C checks, both Murphi models, the RTL (frozen, with the
 top's timing changes of 669eec2 and c9cc9bf and the ingress start of
-31e7522 since), and the testbench, with 12 runs. On 487d059 (the mended
+31e7522 since), and the testbench, with 12 runs. On 042c3fd (the mended
 RTL, CI) `signoff run --only lock,design,bench,mutants,coverage` passes at
-both levels.
+both levels, and every control mutant at the top is caught.
 
 The ingress start needed a new run of the frozen design and of its
 kit-update ECO at both levels, since no routed database of the earlier RTL
 was kept. No ECO script or patch became unused by it: every script in eco/
 runs in `make signoff` at this commit.
 
-Open (the first two also in signoff/pending):
+Open (the first also in signoff/pending):
 
 * The design as it stands is not signed off, and release 1.0 is not made
   (doc/release.rst). runs/25 gave SIGNOFF FAIL for the frozen channel on
@@ -111,12 +111,6 @@ Open (the first two also in signoff/pending):
   repairs setup on the routed database, and the top's tree stage adds its
   delay stages above the levelling's), each tried on that run's databases
   only (runs/25), not yet in a clean run.
-* A survivor of the sign-off mutation check at the top on 487d059, drawn
-  in channel 7's frame buffer: bit 4 of the start decisions' read select
-  held at 1. It differs only while two or more start decisions of one
-  channel wait, behind a stalled head, which no run made in channel 7.
-  `stalled_stream` now stalls every channel with three frames waiting and
-  fails on that mutant in every channel and bit (tb/README.rst).
 * While the stream stalls, `ing_ready` can still rise for a cycle until
   four beats wait in the block; the specification now says so.
 * Before the change, runs/19 to runs/24 each stopped or failed on a cause
@@ -167,10 +161,10 @@ checks, 4 for the channel's). A failing target leaves the others running,
 and CI then exits non-zero without its final line. The channel's global
 placement keeps one core busy and is the longest chain. From a clean clone
 with an empty HOME it took 13 to 21 minutes on earlier commits (runs/19 to
-runs/24 name them). On 487d059, with the mended RTL and the 12-run bench,
-it took 26 minutes (1,576 s, all 8 targets passed, at nice 10 beside a
-clean run's channel route), over the aim of 20 minutes: the top's mutants
-took 1,235 s and the channel's 1,571 s of it.
+runs/24 name them). On 042c3fd, with the mended RTL and the 12-run bench,
+it took 29 minutes (1,736 s, all 8 targets passed, at nice 10 beside a
+clean run's channel placement), over the aim of 20 minutes: the top's
+mutants took 1,312 s and the channel's 1,731 s of it.
 
 Other targets: `make final-channel` and `make final-top` (each level to GDS
 and, for the channel, its views), `make signoff` (both levels and both
