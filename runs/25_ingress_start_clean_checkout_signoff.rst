@@ -112,3 +112,11 @@ Not checked
   mutants``) passed on the mended RTL before ``stalled_stream`` existed,
   and were not run again with it.
 * The top's ingress path was read only at placement.
+
+After this landing
+==================
+
+The machine was replaced after this landing, and its /var/cache with it:
+the channel ECO's measures and sign-off, and the trial of the new final
+stage on a copy of this run's routed channel, left no result. runs/26
+builds both fixes in a clean run.
