@@ -87,7 +87,12 @@ proc estimate_new_nets {} {
 # 6 ps worse in flat timing than alone (as in 6_final.tcl). Slew keeps 10%
 # of the limit, since the parasitics are extracted. scan_en is freed around
 # repair_design and hold repair, so that shift paths are repaired too, and
-# the HB delay cells are allowed for hold only.
+# the HB delay cells are allowed for hold only. The functional SDC lifts
+# hold from scan_in, but shift mode keeps it, with the same zero delay from
+# the mean clock arrival, so the lift is reset for hold repair and set again
+# after it, as in the clock tree stage: with the lift kept, run 26's ECO left
+# scan_in[2] to u_output_queue.out_data[10]/SI at -1.0 ps of shift hold at
+# FF, and no later stage times that path.
 set setup_margin 5
 set hold_margin 8
 unset_case_analysis [get_ports scan_en]
@@ -108,6 +113,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set hold_buffers [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_buffers
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
 for {set pass 0} {$pass < 3} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set new_nets [estimate_new_nets]
@@ -115,6 +121,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
+set_false_path -hold -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_buffers
 

@@ -201,7 +201,10 @@ again while those estimates leave its margin unmet. The margins are 5 ps of
 setup at SS and 8 ps of hold at FF, because the new routes move slack by a
 few ps and hold inside the channel reads 4 to 6 ps worse in flat timing than
 alone. ``scan_en`` is freed for ``repair_design`` and hold repair, as in the
-clock tree stage, so that the shift paths are repaired too. signoff holds
+clock tree stage, so that the shift paths are repaired too. The functional
+constraints lift hold from ``scan_in``, which shift mode keeps, so hold
+repair runs with that lift reset. No later stage times those paths, and run
+26's ECO left one at -1.0 ps of shift hold at FF (runs/26). signoff holds
 every register clock pin to 60 ps of slew at TT, so the driver of a
 register clock pin over 55 ps at TT becomes a BUFx24, and a pin still over
 55 ps gets a BUFx16f halfway along its wire. New and resized cells are
@@ -317,7 +320,8 @@ Target                    Script                          Writes and does
                                                           routed with every other wire kept,
                                                           extracted with the updated rules and timed
                                                           (``reports/2_route_timing.txt``)
-``eco-repair-top``        ``eco/top_3_repair.tcl``        ``3_repair.odb``, ``.spef``: padding at
+``eco-repair-top``        ``eco/top_3_repair.tcl``        ``3_repair.odb``, ``.spef``: late port
+                                                          registers' repeaters moved up, padding at
                                                           early channel clock pins,
                                                           ``repair_design``, setup repair at SS and
                                                           hold repair at FF, the changed nets routed
@@ -385,7 +389,14 @@ report now lists the register clock pins over 55 and 60 ps. The split is
 ``repair_clock_pin_slew`` in ``flow/msec_top/clock_pin_slew.tcl``, which
 the frozen top's ``6_eco`` calls too (runs/23). Then a channel whose clock pin leads the top's register
 mean by more than half a stage gets BUFx4 stages at its pin, as in the
-flow's route stage. The margins are 10 ps of setup at SS and 8 ps of hold
+flow's route stage. A port register that a split leaf's repeater leaves
+more than 45 ps behind the register mean at SS (the port skew limit is
+48.5 ps) has that repeater moved up a stage, onto the net that feeds the
+leaf buffer (``eco/top_port_skew.tcl``). In run 26 one such group of egress
+registers was 48.0 ps late on the frozen top and 49.3 ps after the update's
+wire capacitance. On that run's final ECO database the move takes the worst
+port register to 44.2 ps, with the slack unchanged on the estimates
+(runs/26). The margins are 10 ps of setup at SS and 8 ps of hold
 at FF, and the banned cells are dont_use. ``scan_en`` is freed for
 ``repair_design`` and hold repair, so that the shift paths are repaired
 with the functional constraints, as in the top's own stages. OpenROAD's modes (``read_sdc -mode``, ``define_scene -mode``)

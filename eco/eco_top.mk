@@ -52,7 +52,7 @@ eco-route-top: eco-swap-top
 
 # Repair on the extracted routes, twice: the second round repairs what the
 # routes of the first left, on their extraction
-ECO_TOP_REPAIR_FILES = $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/clock_pin_slew.tcl eco/top_3_repair.tcl
+ECO_TOP_REPAIR_FILES = $(ECO_TOP_FILES) $(ECO_RETRY_FILES) flow/route_repair.tcl flow/routed_eco.tcl flow/msec_top/clock_pin_slew.tcl eco/top_port_skew.tcl eco/top_3_repair.tcl
 
 eco-repair-top: eco-route-top
 	@$(STAGE) $(ECO_TOP)/3_repair.odb $(ECO_TOP)/logs/3_repair.log \

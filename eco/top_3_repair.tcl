@@ -6,6 +6,7 @@ source $flow/msec_top/backend.tcl
 source $flow/route_repair.tcl
 source $flow/routed_eco.tcl
 source $flow/msec_top/clock_pin_slew.tcl
+source [file join [file dirname [info script]] top_port_skew.tcl]
 set stage [setting STAGE_NAME 3_repair]
 
 add_top_scenes {FF TT}
@@ -86,6 +87,7 @@ set ::eco_clock_padding 0
 # other wire kept (routed_eco.tcl).
 set hold_buffers [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set repair [repair_routed $build M2-M7 M5-M7 0.25 $stage {
+  hoist_late_port_repeaters 45.0
   repair_clock_pin_slew 55.0
   pad_early_channels $insertion
   unset_case_analysis [get_ports scan_en]
@@ -118,6 +120,8 @@ if {$violations ne ""} {
   puts $stream [format "%-24s %s" "violations after it" $violations]
 }
 puts $stream [format "%-24s %s" "  clock padding" "$::eco_clock_padding stages at early channel pins"]
+lassign $::port_skew_repair late hoisted
+puts $stream [format "%-24s %s" "  port clock latency" "$late port registers over 45 ps behind the mean at SS: $hoisted repeaters moved up a stage"]
 lassign $::clock_slew_repair slow repeaters moved left
 puts $stream [format "%-24s %s" "  clock pin slew" "$slow register clock pins over 55 ps at TT: $repeaters leaf nets split, $moved pins moved to repeaters, $left left on estimates"]
 puts $stream [format "%-24s %s" "  slack before" "setup [picoseconds [lindex $before 0]] ps, hold [picoseconds [lindex $before 1]] ps"]
