@@ -471,3 +471,47 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 99,841
      - 
+   * - 26
+     - channel
+     - 042c3fd
+     - seventh make signoff from a clean checkout, on a replaced machine: final stage's setup repair swapped pins only (+6.5 ps); SIGNOFF PASS, 28 checks (recorded in the clone); scan, floorplan and SLVT checks pass (runs/26)
+     - +4.6
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 99,841
+     - 13,022
+   * - 26
+     - channel ECO
+     - 042c3fd
+     - the same run: measures pass (6.46%); SIGNOFF FAIL on slack alone, shift hold from scan_in[2] at -1.0 ps at FF, 1 of 20,213 endpoints (runs/26)
+     - +5.6
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - 
+     - 13,165
+   * - 26
+     - top
+     - 042c3fd
+     - the same run: route left -57.8 ps on the ingress buses to channels 3 and 7, repaired to +6.7 ps; SIGNOFF PASS, 29 checks, port skew 48.0 ps of 48.5; flat timing, floorplan, SLVT and scan checks pass (runs/26)
+     - +7.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 34,184
+     - 4,858
+   * - 26
+     - top ECO
+     - 042c3fd
+     - the same run: measures pass (6.76%), flat timing and scan checks pass; SIGNOFF FAIL on port skew, 49.3 ps of 48.5 at two egress registers on a split leaf's repeater, and on levels through the channel ECO (runs/26)
+     - +6.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 
+     - 4,941

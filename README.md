@@ -14,24 +14,20 @@ could be any number of cycles later behind a stalled head beat (doc/plan.rst).
 The top sends each frame's start to its channel ahead of the
 beat, and the channel gained six input pins. Every database and sign-off
 result of runs 12 to 24 below is of the RTL before that change, and stands
-only as a record of the flow: those runs signed off both levels, frozen and
-after the kit-update ECO, each in a recorded run of the sign-off command,
-but no `make signoff` from a clean checkout passed whole (runs/19 to
-runs/24), and release 1.0 is not made.
+only as a record of the flow. Release 1.0 is not made.
 
-The first clean run of the mended design (runs/25, started on 31e7522,
-fast-forwarded to 66bd61c before any sign-off began) built the channel and
-gave SIGNOFF FAIL on one check only: setup at SS missed by 6.9 ps on one
-endpoint of 20,213, a round-key stall into a MixColumns input whose cells
-were already LVT, where the frozen channel's final stage had only Vt swaps
-to offer. Every other channel check passed, the bench with the new
-`stalled_stream` run among them. The top's clock tree stage then stopped
-on ODB-1200: the tree levelling had put a stage in front of the register
-tree's root, and the next step's delay stages named a pin that was no
-longer on the root net. The channel's final stage now adds the top's setup
-repair on the routed database (`repair_routed` with `repair_timing`) where
-the swaps leave a path under 0 ps, and the top's tree stage takes such pins
-up to the root net (runs/25). A new clean run is needed for sign-off.
+The seventh clean run (runs/26, 042c3fd, `make signoff` from a clean
+checkout) signed off both frozen levels of the mended design: SIGNOFF PASS
+for the channel (+4.6 ps of setup at SS, +13.2 ps of hold at FF) and for
+the top (+7.1/+5.7 ps), with flat timing, scan, floorplan and SLVT checks
+passing. Both kit-update ECO databases met the ECO measures and passed flat
+timing, but each failed one sign-off check. The channel ECO left one shift
+hold path from `scan_in[2]` at -1.0 ps at FF, because its hold repair kept
+the functional constraints' hold lift on `scan_in`. The top ECO's port skew
+came out at 49.3 ps against 48.5 ps, on egress registers below a split
+clock leaf's repeater. Both ECO repairs are mended since (7f7b3ea, eco/),
+and neither touches a frozen stage, but the mended ECOs have not yet
+passed sign-off.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -60,14 +56,13 @@ route is doc/pictures/msec_top_congestion.png (`make pictures-spine`, run
 
 Figures name the run (runs/) and the commit that made them. Timing figures
 rest on the typical-only SRAM views, so they are estimates. Layout figures
-of runs before 31e7522 are of the earlier RTL; runs/25 holds the first of
-the mended design (channel: setup -6.9 ps at SS, hold +13.3 ps, SIGNOFF
-FAIL on slack alone; 99,841 cells routed, SLVT 0%, utilization 55.6%).
+of runs before 31e7522 are of the earlier RTL; runs/26 holds the mended
+design's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | not met on the mended design: channel setup -6.9 ps at SS on 1 endpoint, hold +13.3 ps (runs/25, 66bd61c; top not yet signed off). Before 31e7522: channel: setup +10.3 ps, hold +6.9 ps (FF); top: setup +6.6 ps (SS), hold +4.8 ps (FF), every mode and corner (recorded sign-off runs); flat timing: setup +7.3 ps, hold +4.8 ps, 6 of 6 sessions pass. From a clean checkout: channel +10.3/+7.2 ps, top +5.5/+4.7 ps, each SIGNOFF PASS (the run as a whole failed, see below) | runs/12 (60f8520); runs/16 (cb1a810); runs/21 (1508094) |
-| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: channel groups at 10.3 to 31.8 ps (register port and SRAM writes met); top 6.6 ps; the ECOs took the update at +6.3 ps (channel, 6.18% changed) and +5.8 ps (top, 7.20% changed) | runs/12, runs/16, runs/14, runs/18 |
+| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | met on the frozen design, each SIGNOFF PASS: channel setup +4.6 ps at SS, hold +13.2 ps at FF; top +7.1/+5.7 ps; flat timing 6 of 6 sessions pass (+6.8/+6.4 ps). Not met on the channel ECO, see the kit update row | runs/26 (042c3fd) |
+| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: the frozen channel closed at +4.6 ps and the top at +7.1 ps; the ECOs took the update at +5.6 ps (channel, 6.46% changed) and +6.8 ps (top, 6.76% changed) | runs/26 (042c3fd) |
 | AES-256 block interval (a block is 16 bytes of user data, or a frame's E(K,J0)) | max(7, 128/D) = 7 cycles | 7, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | AES-128 block interval (the same blocks) | max(5, 128/D) = 5 cycles | 5, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
@@ -75,17 +70,17 @@ FAIL on slack alone; 99,841 cells routed, SLVT 0%, utilization 55.6%).
 | Contended credit to beat | at most 150 cycles (specification's own) | 126 | bench `latency`, a3d5c67 |
 | Coverage, each level | 90% of lines and branches | channel 99.7% / 99.4%; top 99.76% / 99.52% after the top RTL change | runs/12; runs/15 (c9cc9bf) |
 | Mutants | sign-off bars | channel 30 of 30, one more proved equivalent (control 19 of 20); top 29 of 30 (control 20 of 20). Survivors: channel 108 and top 17, shown equivalent (tb/README.rst) | CI on 042c3fd |
-| Channel cells (estimate 28,000) | sign-off size check | 81,560 synthesized, passes; 99,930 routed | runs/12 |
-| Top cells (estimate 10,000) | sign-off size check at 30,000 | 20,269 synthesized (one flop per RTL register since 97d521e); 33,169 routed | runs/16 |
-| Channel utilization | 56% | 55.7% at the floorplan, 65.9% routed; outline frozen at 214.272 x 142.560 um | runs/12 |
-| Gaps between channels | at most 10 um | 8.64 um widest | runs/16 |
-| SLVT share, each level | at most 35% (plan: 20%) | 0% at the channel and the top | runs/12, runs/16 |
+| Channel cells (estimate 28,000) | sign-off size check | 81,380 synthesized, passes; 99,841 routed | runs/26 (042c3fd) |
+| Top cells (estimate 10,000) | sign-off size check at 30,000 | 20,656 synthesized; 34,184 routed | runs/26 (042c3fd) |
+| Channel utilization | 56% | 55.6% at the floorplan; outline frozen at 214.272 x 142.560 um | runs/26 (042c3fd) |
+| Gaps between channels | at most 10 um | 8.64 um widest | runs/26 (042c3fd) |
+| SLVT share, each level | at most 35% (plan: 20%) | 0% at the channel (99,841 cells) and the top (34,184) | runs/26 (042c3fd) |
 | Layers | channel M1-M6; top M1-M7, power M8-M9 | channel routed on M2-M6; top on M2-M7, grid on M8-M9 | runs/09, runs/16 |
-| Static IR drop | 0.75% channel, 2.25% top | channel 0.66% (VSS), 0.47% (VDD); top 0.99% (VDD) and 0.96% (VSS) | runs/12, runs/16 |
-| Slew, capacitance | 320 ps, Liberty limits | channel passes; top worst 310 ps at SS, no pin over | runs/12, runs/16 |
-| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 19.1 ps, clock-pin slew 54.0 ps; top: clock-pin slew 55.7 ps, port skew 28.3 ps, skew 59.1 ps at SS | runs/12, runs/16 |
-| DRC and LVS | no class beyond a stock block's | both levels pass both | runs/12, runs/16 |
-| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left, 6.18% changed beyond the swaps, outline, macros and pins unchanged; setup +6.3 ps, hold +8.7 ps; SIGNOFF PASS (recorded, 9e0dddd). Top: 0 banned left, 7.20% changed beyond the swaps, outline, macros and pins unchanged; setup +5.8 ps (SS), hold +7.0 ps (FF), slew worst 287 ps, IR 0.99%; SIGNOFF PASS (recorded); flat timing on the ECO netlists 6 of 6 | runs/14; runs/18 (ebcc70b) |
+| Static IR drop | 0.75% channel, 2.25% top | channel 0.48% (VSS), 0.47% (VDD); top 0.98% (VDD), 0.96% (VSS) | runs/26 (042c3fd) |
+| Slew, capacitance | 320 ps, Liberty limits | channel worst 276 ps at SS; top worst 287 ps at SS; no pin over | runs/26 (042c3fd) |
+| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 24.8 ps, clock-pin slew 27.4 ps; top: port skew 48.0 ps, clock-pin slew 45.9 ps; top ECO: port skew 49.3 ps, over the limit | runs/26 (042c3fd) |
+| DRC and LVS | no class beyond a stock block's | all four databases pass both | runs/26 (042c3fd) |
+| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left (9,712 swapped), 6.46% changed beyond the swaps, outline, macros and pins unchanged; setup +5.6 ps, hold -1.0 ps on one shift path from `scan_in[2]`: SIGNOFF FAIL on slack alone. Top: 0 banned left (4,394 swapped), 6.76% changed, outline, macros and pins unchanged; setup +6.8 ps, hold +8.1 ps, flat timing 6 of 6; SIGNOFF FAIL on port skew (49.3 ps) and on the channel ECO's result. Both mended in 7f7b3ea, not yet signed off | runs/26 (042c3fd) |
 
 ## Closed and open
 
@@ -94,7 +89,10 @@ IEEE 802.1AE Annex C checks, both Murphi models, the RTL (frozen, with the
 top's timing changes of 669eec2 and c9cc9bf and the ingress start of
 31e7522 since), and the testbench, with 12 runs. On 042c3fd (the mended
 RTL, CI) `signoff run --only lock,design,bench,mutants,coverage` passes at
-both levels, and every control mutant at the top is caught.
+both levels, and every control mutant at the top is caught. The frozen
+channel and the frozen top of the mended design each gave SIGNOFF PASS in
+one clean `make signoff` (runs/26, 042c3fd), with flat timing, scan shift,
+scan isolation, floorplan, SLVT and hand-off checks passing.
 
 The ingress start needed a new run of the frozen design and of its
 kit-update ECO at both levels, since no routed database of the earlier RTL
@@ -104,33 +102,30 @@ runs in `make signoff` at this commit.
 Open (the first also in signoff/pending):
 
 * The design as it stands is not signed off, and release 1.0 is not made
-  (doc/release.rst). runs/25 gave SIGNOFF FAIL for the frozen channel on
-  setup alone (-6.9 ps on 1 of 20,213 endpoints at SS), and the top's
-  clock tree stage stopped on ODB-1200, so neither top database was built.
-  Both causes have a fix in the flow since (the channel's final stage
-  repairs setup on the routed database, and the top's tree stage adds its
-  delay stages above the levelling's), each tried on that run's databases
-  only (runs/25), not yet in a clean run.
+  (doc/release.rst). In runs/26 both ECO databases failed one sign-off
+  check each: the channel ECO's shift hold from `scan_in[2]` (-1.0 ps at
+  FF, 1 of 20,213 endpoints) and the top ECO's port skew (49.3 ps against
+  48.5 ps at SS). Their fixes (7f7b3ea) were tried on run 26's databases
+  only: the hold lift reset exposes exactly the failing endpoint, and the
+  repeater move gives 44.2 ps of port skew on the estimates.
+* No stage of the frozen channel after the clock tree times shift hold
+  from `scan_in`. The frozen channel kept +13.2 ps there in runs/26, from
+  the tree stage's 20 ps repair.
+* The top's port skew had 0.5 ps to spare on the frozen top (48.0 ps of
+  48.5 in runs/26). The repeater move that mends it runs in the ECO's
+  repair stages only, so that the signed-off frozen databases stand.
 * While the stream stalls, `ing_ready` can still rise for a cycle until
   four beats wait in the block; the specification now says so.
-* Before the change, runs/19 to runs/24 each stopped or failed on a cause
-  found and removed since: the detailed router's DRT-1231 on cut wire
-  ends (runs/19, runs/20), a hold endpoint in the top's final stage
-  (runs/20, 549ee6e), the port budgets' reference register picked before
-  the SPEF was read (runs/21, 1508094), the kernel's memory killer
-  (runs/21, d3e88a0; runs/24, release bars started by hand beside the
-  run), the top ECO's clock-pin repair (runs/22, 06b617a), a hold endpoint
-  that needed two hold cells in series (runs/22, 830f0b4), and a machine
-  restart (runs/23).
 * Top hold was +4.7 to +6.1 ps at FF after the final stage's route in
-  runs 16 to 24, near the flow's own floor of 6 ps, which allows for flat
-  timing reading hold 4 to 6 ps worse inside a block.
-* The detailed router does not repeat from run to run even on pinned
-  threads (runs/19), so a clean run builds new databases that must sign
-  off on their own; runs/25's channel route came out 17 ps worse on one
-  path than the six before it.
+  runs 16 to 26, near the flow's own floor of 6 ps, which allows for flat
+  timing reading hold 4 to 6 ps worse inside a block. The route of
+  runs/26 left -57.8 ps of setup on the ingress buses to the far channels,
+  which the repair stage took to +6.2 ps.
+* The detailed router does not always repeat from run to run, even on
+  pinned threads (runs/19), so a clean run builds new databases that must
+  sign off on their own.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
-  on spine hops) are not reached (10.3 ps and 6.6 ps before the change).
+  on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26).
 * The channel is about three times the requirements' estimate of 28,000
   cells (runs/01).
 * Timing figures rest on the typical-only SRAM views, so they are
