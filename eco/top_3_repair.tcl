@@ -31,6 +31,17 @@ set insertion [channel_insertion $::env(CHANNEL_VIEWS)]
 estimate_parasitics -placement
 read_sdc_extracted $sdc $::env(SPEF)
 set before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+hoist_late_port_repeaters 45.0
+lassign $::port_skew_repair late hoisted hoisted_nets
+if {$hoisted} {
+  estimate_parasitics -placement
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(SPEF)
+  }
+  foreach net $hoisted_nets {
+    est::estimate_parasitic_net [get_nets $net]
+  }
+}
 route_unrouted_nets $build M2-M7 M5-M7 0.25
 
 # Channel clock pins
@@ -87,7 +98,6 @@ set ::eco_clock_padding 0
 # other wire kept (routed_eco.tcl).
 set hold_buffers [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set repair [repair_routed $build M2-M7 M5-M7 0.25 $stage {
-  hoist_late_port_repeaters 45.0
   repair_clock_pin_slew 55.0
   pad_early_channels $insertion
   unset_case_analysis [get_ports scan_en]
@@ -120,7 +130,6 @@ if {$violations ne ""} {
   puts $stream [format "%-24s %s" "violations after it" $violations]
 }
 puts $stream [format "%-24s %s" "  clock padding" "$::eco_clock_padding stages at early channel pins"]
-lassign $::port_skew_repair late hoisted
 puts $stream [format "%-24s %s" "  port clock latency" "$late port registers over 45 ps behind the mean at SS: $hoisted repeaters moved up a stage"]
 lassign $::clock_slew_repair slow repeaters moved left
 puts $stream [format "%-24s %s" "  clock pin slew" "$slow register clock pins over 55 ps at TT: $repeaters leaf nets split, $moved pins moved to repeaters, $left left on estimates"]

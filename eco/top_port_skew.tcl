@@ -8,8 +8,12 @@
 # capacitance was in, over the port skew limit of 48.5 ps. A repeater on a
 # leaf net that drives a port register later than the mean by more than
 # the limit given is therefore moved up one stage, beside the leaf buffer,
-# onto the net that feeds it. The two nets are estimated from placement
-# until they are routed again.
+# onto the net that feeds it. Both nets lose their wires, to be routed at
+# the stage's start (route_unrouted_nets). The move edits the database
+# outside the resizer, which leaves nets marked invalid in the estimator,
+# and the next repair command then stops on EST-0104 (run 27). So the
+# caller estimates every net again and reads the SPEF over it, and the two
+# nets then get the placement estimate.
 proc port_registers {} {
   set registers [dict create]
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 10000 -endpoint_path_count 1] {
@@ -57,15 +61,21 @@ proc hoist_late_port_repeaters {limit} {
     set feed [get_nets -of_objects [get_pins [get_full_name $leaf_buffer]/A]]
     dict set moves [get_full_name $repeater] [list $input_net $feed]
   }
-  dict for {name nets} $moves {
-    lassign $nets leaf feed
+  set nets {}
+  dict for {name pair} $moves {
+    lassign $pair leaf feed
     set iterm [[[ord::get_db_block] findInst $name] findITerm A]
     $iterm disconnect
     $iterm connect [sta::sta_to_db_net $feed]
-    est::estimate_parasitic_net $leaf
-    est::estimate_parasitic_net $feed
+    foreach net [list $leaf $feed] {
+      set wire [[sta::sta_to_db_net $net] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend nets [get_full_name $net]
+    }
     utl::info FLW 190 "$name moved from [get_full_name $leaf] to [get_full_name $feed]"
   }
-  set ::port_skew_repair [list $late [dict size $moves]]
+  set ::port_skew_repair [list $late [dict size $moves] [lsort -unique $nets]]
 }
-set ::port_skew_repair {0 0}
+set ::port_skew_repair {0 0 {}}
