@@ -515,3 +515,25 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 4,941
+   * - 27
+     - channel ECO
+     - 78815b5
+     - make signoff on run 26's kept frozen databases: the second repair buffered the scan_in[2] shift hold path; SIGNOFF PASS, 29 checks; measures pass (6.46%) (runs/27)
+     - +5.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 
+     - 13,165
+   * - 27
+     - top ECO
+     - 78815b5
+     - the same run: one repeater moved up a stage before the repair (port skew 44.5 ps at the final stage); final stage +8.9/+7.9 ps; measures pass (6.76%), scan checks pass; its sign-off follows the frozen top's (runs/27)
+     - +8.9
+     - 0
+     - +7.9
+     - 0
+     - 
+     - 
+     - 

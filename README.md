@@ -25,20 +25,23 @@ timing, but each failed one sign-off check. The channel ECO left one shift
 hold path from `scan_in[2]` at -1.0 ps at FF, because its hold repair kept
 the functional constraints' hold lift on `scan_in`. The top ECO's port skew
 came out at 49.3 ps against 48.5 ps, on egress registers below a split
-clock leaf's repeater. Both ECO repairs are mended since (7f7b3ea, eco/),
-and neither touches a frozen stage, but the mended ECOs have not yet
-passed sign-off.
+clock leaf's repeater. Both ECO repairs are mended since (7f7b3ea and
+78815b5, eco/), and neither touches a frozen stage. In runs/27, a `make
+signoff` that kept run 26's frozen databases by their stage keys, the
+channel ECO gave SIGNOFF PASS (+5.6 ps of setup, +8.8 ps of hold) and the
+top ECO's final stage read +8.9/+7.9 ps with 44.5 ps of port skew; the top
+ECO's sign-off had not finished at this commit.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
-The routed channel (214 x 143 um, run 12, 60f8520), one colour a unit, SRAMs in
+The routed channel (214 x 143 um, run 26, 042c3fd), one colour a unit, SRAMs in
 grey; the signal pins are on the bottom edge, which faces the spine.
 
 ![routed top](doc/pictures/msec_top_routed.png)
 
-The routed top (890 x 335 um, run 16, cb1a810): the eight channels in grey,
+The routed top (890 x 335 um, run 26, 042c3fd): the eight channels in grey,
 the spine between them. Both pictures are made by `make pictures` and
-`make pictures-top` (flow/picture.py). The top's ECO (run 18, ebcc70b)
+`make pictures-top` (flow/picture.py). The top's ECO (run 27, 78815b5)
 looks the same at this size: doc/pictures/msec_top_eco_routed.png, made by
 `make pictures-top-eco`.
 
