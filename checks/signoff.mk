@@ -98,14 +98,15 @@ result-handoff: $(SIGNOFF_BUILDS)
 # killed the channel ECO's (its process held 9.2 GB); four minutes later
 # the top's held 7.7 GB with a 12.4 GB yosys proof beside it, and the route
 # 7.8 GB. So one sign-off run at a time over both levels, in the
-# order channel, channel ECO, top, top ECO, and flat timing only after the
-# top's sign-off.
+# order channel, channel ECO, top, top ECO. Flat timing comes after the top
+# ECO's sign-off: in run 27 its two sessions beside that sign-off took the
+# machine to 46 GB, and the kernel killed the sign-off's process (11.7 GB).
 result-scan-shift-top: | result-scan-shift-channel
 result-scan-isolation-top: | result-scan-isolation-channel
 result-signoff-channel-eco: | result-signoff-channel
 result-signoff-top: | result-signoff-channel-eco
 result-signoff-top-eco: | result-signoff-top
-result-flat-timing: | result-signoff-top
+result-flat-timing: | result-signoff-top-eco
 result-flat-timing-eco: | result-flat-timing
 
 $(SIGNOFF_RESULTS): result-%:
