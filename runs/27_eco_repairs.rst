@@ -64,7 +64,8 @@ LVT and read +8.9 ps of setup and +7.9 ps of hold. The measures passed at
 Results
 =======
 
-Checks finished so far, from the make's log::
+The make's own summary was not reached. Its checks, in the order they
+ended, from the make's log (the channel's on 78815b5, all kept stages)::
 
   PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed (54 min)
   PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed (46 min)
@@ -73,8 +74,63 @@ Checks finished so far, from the make's log::
   PASS scan-shift-eco           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs, 88 s (3 min)
   PASS scan-isolation-eco       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs with scan_en at 0, 110 s (4 min)
   PASS handoff                  handoff: 4 sets in build/handoff (msec_channel msec_channel_eco msec_top msec_top_eco), run 27 (3 min)
+  PASS signoff-top              SIGNOFF PASS msec_top: 29 passed (72 min)
+  FAIL signoff-top-eco          Killed (6 min)
+  PASS flat-timing              flat timing: 0 of 6 mode and corner sessions failed (23 min)
 
-The frozen channel's and frozen top's scan, floorplan and SLVT checks
-passed as in run 26. The sign-off of the frozen top, then of the top ECO,
-and flat timing on both netlists run one after another, as the make
-orders them, and had not finished when this record was written.
+The scan, floorplan and SLVT checks of both frozen levels passed too. The
+top ECO's sign-off ran beside the frozen netlists' flat timing, two
+sessions at once, and the kernel killed it at 46 GB in use::
+
+  Out of memory: Killed process 26526 (python3) total-vm:15334536kB, anon-rss:11653952kB
+
+Since c17af0c flat timing waits for the top ECO's sign-off. Here the make
+was stopped after the frozen flat timing, and the two checks left were
+started by hand from their result targets. Those targets carry the
+sign-off order as prerequisites, so they started the channel's and the
+channel ECO's sign-off runs again, which emptied both sign-off folders
+before they were stopped. The channel ECO's sign-off, which the top ECO's
+``levels`` and ``power`` checks read, then ran again by its own target,
+followed by the top ECO's, with flat timing of the ECO netlists one
+session at a time beside them.
+
+The checks run by their own targets::
+
+  signoff-channel-eco  SIGNOFF PASS msec_channel-eco: 29 passed (29 min)
+  signoff-top-eco      SIGNOFF PASS msec_top-eco: 30 passed (37 min)
+  flat-timing-eco      flat timing: 0 of 6 mode and corner sessions failed (53 min, one session at a time)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Sign-off
+     - Setup (ps, SS)
+     - Hold (ps, FF)
+     - Port skew (ps, SS)
+     - Cell area (um2)
+   * - channel ECO
+     - PASS
+     - +5.58
+     - +8.77
+     - 28.8
+     - 13,165
+   * - top ECO
+     - PASS
+     - +8.92
+     - +7.92
+     - 44.5
+     - 4,941
+
+The top ECO's worst port register is now ``egr_data[119]`` on
+``clknet_leaf_37``, 44.5 ps behind the mean, and its register clock pins
+reach 49.3 ps of slew at TT against 60. Flat timing of the ECO netlists
+read +5.6 ps of setup at SS and +7.9 ps of hold at FF. With run 26's
+frozen channel and frozen top, every database of the mended design now
+has a SIGNOFF PASS, and the ECO measures, flat timing, scan, floorplan,
+SLVT and hand-off checks pass. They come from two runs, not from one
+whole ``make signoff`` from an empty build folder: run 27 kept run 26's
+frozen databases, and its last three checks ran by their own targets.
+The frozen channel's and channel ECO's sign-off folders of the first pass
+were emptied as described above, so their reports stand in the make's
+log and runs/signoff.csv.

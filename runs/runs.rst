@@ -529,11 +529,11 @@ WNS and TNS are setup, hold is the worst hold slack.
    * - 27
      - top ECO
      - 78815b5
-     - the same run: one repeater moved up a stage before the repair (port skew 44.5 ps at the final stage); final stage +8.9/+7.9 ps; measures pass (6.76%), scan checks pass; its sign-off follows the frozen top's (runs/27)
+     - the same run: one repeater moved up a stage before the repair; measures pass (6.76%), scan checks pass; SIGNOFF PASS, 30 checks, port skew 44.5 ps (its sign-off and flat timing by their own targets after an out-of-memory kill); flat timing 6 of 6 (runs/27)
      - +8.9
      - 0
      - +7.9
      - 0
+     - 0
      - 
-     - 
-     - 
+     - 4,941

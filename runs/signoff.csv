@@ -8,19 +8,19 @@ msec_channel,bench_credit_latency_cycles,13
 msec_channel,bench_cycles,15277
 msec_channel,bench_ghash_digit_bits,32
 msec_channel,bench_key_install_cycles,53.62
-msec_channel,cell_area_um2,13048.6
+msec_channel,cell_area_um2,13022.1
 msec_channel,core_area_um2,29023.8
 msec_channel,die_area_um2,30546.6
 msec_channel,excepted_endpoints,16
 msec_channel,exceptions,6
-msec_channel,hold_slack_ns,0.00692
+msec_channel,hold_slack_ns,0.013173
 msec_channel,max_delays_ns,0.9697
 msec_channel,period_ns,0.9697
-msec_channel,power_mw,55.4188
-msec_channel,setup_slack_ns,0.010308
-msec_channel,synth_cells,81560
-msec_channel,timed_endpoints,40690
-msec_channel,wire_length_um,606247
+msec_channel,power_mw,55.1968
+msec_channel,setup_slack_ns,0.004602
+msec_channel,synth_cells,81380
+msec_channel,timed_endpoints,40814
+msec_channel,wire_length_um,600966
 msec_channel-eco,aes128_cycles_over_target,0
 msec_channel-eco,aes256_cycles_over_target,0
 msec_channel-eco,bench_aes128_block_cycles,5
@@ -30,19 +30,19 @@ msec_channel-eco,bench_credit_latency_cycles,13
 msec_channel-eco,bench_cycles,15277
 msec_channel-eco,bench_ghash_digit_bits,32
 msec_channel-eco,bench_key_install_cycles,53.62
-msec_channel-eco,cell_area_um2,13192.3
+msec_channel-eco,cell_area_um2,13165
 msec_channel-eco,core_area_um2,29023.8
 msec_channel-eco,die_area_um2,30546.6
 msec_channel-eco,excepted_endpoints,16
 msec_channel-eco,exceptions,6
-msec_channel-eco,hold_slack_ns,0.008658
+msec_channel-eco,hold_slack_ns,0.008774
 msec_channel-eco,max_delays_ns,0.9697
 msec_channel-eco,period_ns,0.9697
-msec_channel-eco,power_mw,55.6075
-msec_channel-eco,setup_slack_ns,0.006324
-msec_channel-eco,synth_cells,81560
-msec_channel-eco,timed_endpoints,40690
-msec_channel-eco,wire_length_um,614850
+msec_channel-eco,power_mw,55.378
+msec_channel-eco,setup_slack_ns,0.005576
+msec_channel-eco,synth_cells,81380
+msec_channel-eco,timed_endpoints,40814
+msec_channel-eco,wire_length_um,608951
 msec_top,aes128_cycles_over_target,0
 msec_top,aes256_cycles_over_target,0
 msec_top,bench_aes128_block_cycles,5
@@ -52,19 +52,19 @@ msec_top,bench_credit_latency_cycles,13
 msec_top,bench_cycles,15277
 msec_top,bench_ghash_digit_bits,32
 msec_top,bench_key_install_cycles,53.62
-msec_top,cell_area_um2,4726.4
+msec_top,cell_area_um2,4857.49
 msec_top,core_area_um2,292673
 msec_top,die_area_um2,297945
 msec_top,excepted_endpoints,372
 msec_top,exceptions,18
-msec_top,hold_slack_ns,0.004774
+msec_top,hold_slack_ns,0.005717
 msec_top,max_delays_ns,0.9697
 msec_top,period_ns,0.9697
-msec_top,power_mw,456.256
-msec_top,setup_slack_ns,0.006642
-msec_top,synth_cells,20269
-msec_top,timed_endpoints,24714
-msec_top,wire_length_um,802353
+msec_top,power_mw,455.577
+msec_top,setup_slack_ns,0.007131
+msec_top,synth_cells,20656
+msec_top,timed_endpoints,25054
+msec_top,wire_length_um,812540
 msec_top-eco,aes128_cycles_over_target,0
 msec_top-eco,aes256_cycles_over_target,0
 msec_top-eco,bench_aes128_block_cycles,5
@@ -74,16 +74,16 @@ msec_top-eco,bench_credit_latency_cycles,13
 msec_top-eco,bench_cycles,15277
 msec_top-eco,bench_ghash_digit_bits,32
 msec_top-eco,bench_key_install_cycles,53.62
-msec_top-eco,cell_area_um2,4823.47
+msec_top-eco,cell_area_um2,4941.15
 msec_top-eco,core_area_um2,292673
 msec_top-eco,die_area_um2,297945
 msec_top-eco,excepted_endpoints,372
 msec_top-eco,exceptions,18
-msec_top-eco,hold_slack_ns,0.006983
+msec_top-eco,hold_slack_ns,0.007924
 msec_top-eco,max_delays_ns,0.9697
 msec_top-eco,period_ns,0.9697
-msec_top-eco,power_mw,458.144
-msec_top-eco,setup_slack_ns,0.005848
-msec_top-eco,synth_cells,20269
-msec_top-eco,timed_endpoints,24714
-msec_top-eco,wire_length_um,804341
+msec_top-eco,power_mw,457.435
+msec_top-eco,setup_slack_ns,0.008919
+msec_top-eco,synth_cells,20656
+msec_top-eco,timed_endpoints,25054
+msec_top-eco,wire_length_um,814865

@@ -7,30 +7,30 @@ placed eight times around a top-level spine, each encrypt six 2.5 Gb/s
 ports; the spine distributes frames, merges the encrypted streams, keeps the
 MAC credits and expands keys.
 
-The design as it now stands is not signed off. Since 31e7522 a frame is
-judged on `VALID`, and counted in `IN_FLIGHT`, in the cycle its first beat
-is taken at the west edge, not when the beat reaches its channel, which
-could be any number of cycles later behind a stalled head beat (doc/plan.rst).
-The top sends each frame's start to its channel ahead of the
-beat, and the channel gained six input pins. Every database and sign-off
-result of runs 12 to 24 below is of the RTL before that change, and stands
-only as a record of the flow. Release 1.0 is not made.
+Since 31e7522 a frame is judged on `VALID`, and counted in `IN_FLIGHT`,
+in the cycle its first beat is taken at the west edge, not when the beat
+reaches its channel, which could be any number of cycles later behind a
+stalled head beat (doc/plan.rst). The top sends each frame's start to its
+channel ahead of the beat, and the channel gained six input pins. Every
+database and sign-off result of runs 12 to 24 below is of the RTL before
+that change, and stands only as a record of the flow.
 
+Every database of the mended design has a SIGNOFF PASS, from two runs.
 The seventh clean run (runs/26, 042c3fd, `make signoff` from a clean
-checkout) signed off both frozen levels of the mended design: SIGNOFF PASS
-for the channel (+4.6 ps of setup at SS, +13.2 ps of hold at FF) and for
-the top (+7.1/+5.7 ps), with flat timing, scan, floorplan and SLVT checks
-passing. Both kit-update ECO databases met the ECO measures and passed flat
-timing, but each failed one sign-off check. The channel ECO left one shift
-hold path from `scan_in[2]` at -1.0 ps at FF, because its hold repair kept
-the functional constraints' hold lift on `scan_in`. The top ECO's port skew
-came out at 49.3 ps against 48.5 ps, on egress registers below a split
-clock leaf's repeater. Both ECO repairs are mended since (7f7b3ea and
-78815b5, eco/), and neither touches a frozen stage. In runs/27, a `make
-signoff` that kept run 26's frozen databases by their stage keys, the
-channel ECO gave SIGNOFF PASS (+5.6 ps of setup, +8.8 ps of hold) and the
-top ECO's final stage read +8.9/+7.9 ps with 44.5 ps of port skew; the top
-ECO's sign-off had not finished at this commit.
+checkout) signed off the frozen channel (+4.6 ps of setup at SS, +13.2 ps
+of hold at FF) and the frozen top (+7.1/+5.7 ps). Its two ECO databases
+each missed one check: a shift hold path from `scan_in[2]` in the channel
+(-1.0 ps) and the top's port skew (49.3 ps against 48.5). Both ECO repairs
+are mended (7f7b3ea, 78815b5), and neither touches a frozen stage. In
+runs/27, a `make signoff` that kept run 26's frozen databases by their
+stage keys and rebuilt both ECOs, the channel ECO (+5.6/+8.8 ps) and the
+top ECO (+8.9/+7.9 ps, port skew 44.5 ps) gave SIGNOFF PASS, with the ECO
+measures, flat timing, scan, floorplan, SLVT and hand-off checks passing.
+That make did not end whole: the kernel killed the top ECO's sign-off
+beside flat timing for memory, and the last three checks ran by their own
+targets (flat timing now waits for that sign-off, c17af0c). No single
+`make signoff` has yet passed whole, so the design is not signed off by
+the project's own rule, and release 1.0 is not made.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -59,13 +59,13 @@ route is doc/pictures/msec_top_congestion.png (`make pictures-spine`, run
 
 Figures name the run (runs/) and the commit that made them. Timing figures
 rest on the typical-only SRAM views, so they are estimates. Layout figures
-of runs before 31e7522 are of the earlier RTL; runs/26 holds the mended
-design's.
+of runs before 31e7522 are of the earlier RTL; runs/26 and runs/27 hold
+the mended design's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | met on the frozen design, each SIGNOFF PASS: channel setup +4.6 ps at SS, hold +13.2 ps at FF; top +7.1/+5.7 ps; flat timing 6 of 6 sessions pass (+6.8/+6.4 ps). Not met on the channel ECO, see the kit update row | runs/26 (042c3fd) |
-| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: the frozen channel closed at +4.6 ps and the top at +7.1 ps; the ECOs took the update at +5.6 ps (channel, 6.46% changed) and +6.8 ps (top, 6.76% changed) | runs/26 (042c3fd) |
+| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | met, each SIGNOFF PASS: channel setup +4.6 ps at SS, hold +13.2 ps at FF; top +7.1/+5.7 ps; flat timing 6 of 6 sessions (+6.8/+6.4 ps). After the kit update: channel ECO +5.6/+8.8 ps, top ECO +8.9/+7.9 ps, flat timing 6 of 6 (+5.6/+7.9 ps) | runs/26 (042c3fd); runs/27 (78815b5) |
+| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: the frozen channel closed at +4.6 ps and the top at +7.1 ps; the ECOs took the update at +5.6 ps (channel, 6.46% changed) and +8.9 ps (top, 6.76% changed) | runs/26 (042c3fd), runs/27 (78815b5) |
 | AES-256 block interval (a block is 16 bytes of user data, or a frame's E(K,J0)) | max(7, 128/D) = 7 cycles | 7, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | AES-128 block interval (the same blocks) | max(5, 128/D) = 5 cycles | 5, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
@@ -81,9 +81,9 @@ design's.
 | Layers | channel M1-M6; top M1-M7, power M8-M9 | channel routed on M2-M6; top on M2-M7, grid on M8-M9 | runs/09, runs/16 |
 | Static IR drop | 0.75% channel, 2.25% top | channel 0.48% (VSS), 0.47% (VDD); top 0.98% (VDD), 0.96% (VSS) | runs/26 (042c3fd) |
 | Slew, capacitance | 320 ps, Liberty limits | channel worst 276 ps at SS; top worst 287 ps at SS; no pin over | runs/26 (042c3fd) |
-| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 24.8 ps, clock-pin slew 27.4 ps; top: port skew 48.0 ps, clock-pin slew 45.9 ps; top ECO: port skew 49.3 ps, over the limit | runs/26 (042c3fd) |
-| DRC and LVS | no class beyond a stock block's | all four databases pass both | runs/26 (042c3fd) |
-| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left (9,712 swapped), 6.46% changed beyond the swaps, outline, macros and pins unchanged; setup +5.6 ps, hold -1.0 ps on one shift path from `scan_in[2]`: SIGNOFF FAIL on slack alone. Top: 0 banned left (4,394 swapped), 6.76% changed, outline, macros and pins unchanged; setup +6.8 ps, hold +8.1 ps, flat timing 6 of 6; SIGNOFF FAIL on port skew (49.3 ps) and on the channel ECO's result. Both mended in 7f7b3ea, not yet signed off | runs/26 (042c3fd) |
+| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 24.8 ps, clock-pin slew 27.4 ps; top: port skew 48.0 ps, clock-pin slew 45.9 ps; channel ECO: 28.8 ps; top ECO: port skew 44.5 ps, clock-pin slew 49.3 ps | runs/26 (042c3fd); runs/27 (78815b5) |
+| DRC and LVS | no class beyond a stock block's | all four databases pass both | runs/26 (042c3fd); runs/27 (78815b5) |
+| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left (9,712 swapped), 6.46% changed beyond the swaps, outline, macros and pins unchanged; +5.6 ps setup, +8.8 ps hold; SIGNOFF PASS. Top: 0 banned left (4,394 swapped), 6.76% changed, outline, macros and pins unchanged; +8.9/+7.9 ps, IR 0.99%; SIGNOFF PASS; flat timing on the ECO netlists 6 of 6 | runs/27 (78815b5) |
 
 ## Closed and open
 
@@ -95,7 +95,10 @@ RTL, CI) `signoff run --only lock,design,bench,mutants,coverage` passes at
 both levels, and every control mutant at the top is caught. The frozen
 channel and the frozen top of the mended design each gave SIGNOFF PASS in
 one clean `make signoff` (runs/26, 042c3fd), with flat timing, scan shift,
-scan isolation, floorplan, SLVT and hand-off checks passing.
+scan isolation, floorplan, SLVT and hand-off checks passing, and both ECO
+databases gave SIGNOFF PASS in runs/27 (78815b5). CI on 78815b5 passed 8
+of 8 targets in 21 minutes (clean clone, empty HOME, at nice 19 beside
+run 27).
 
 The ingress start needed a new run of the frozen design and of its
 kit-update ECO at both levels, since no routed database of the earlier RTL
@@ -104,19 +107,17 @@ runs in `make signoff` at this commit.
 
 Open (the first also in signoff/pending):
 
-* The design as it stands is not signed off, and release 1.0 is not made
-  (doc/release.rst). In runs/26 both ECO databases failed one sign-off
-  check each: the channel ECO's shift hold from `scan_in[2]` (-1.0 ps at
-  FF, 1 of 20,213 endpoints) and the top ECO's port skew (49.3 ps against
-  48.5 ps at SS). Their fixes (7f7b3ea) were tried on run 26's databases
-  only: the hold lift reset exposes exactly the failing endpoint, and the
-  repeater move gives 44.2 ps of port skew on the estimates.
+* No single `make signoff` has passed whole, and release 1.0 is not made
+  (doc/release.rst). The frozen databases were signed off in runs/26 and
+  the ECO databases in runs/27, which kept run 26's frozen databases, and
+  whose last three checks ran by their own targets after the kernel
+  killed the top ECO's sign-off for memory (runs/27).
 * No stage of the frozen channel after the clock tree times shift hold
   from `scan_in`. The frozen channel kept +13.2 ps there in runs/26, from
-  the tree stage's 20 ps repair.
-* The top's port skew had 0.5 ps to spare on the frozen top (48.0 ps of
-  48.5 in runs/26). The repeater move that mends it runs in the ECO's
-  repair stages only, so that the signed-off frozen databases stand.
+  the tree stage's 20 ps repair; the ECO's repair now covers it.
+* The frozen top's port skew had 0.5 ps to spare (48.0 ps of 48.5 in
+  runs/26). The repeater move that mends it runs in the ECO's repair
+  stages only, so that the signed-off frozen databases stand.
 * While the stream stalls, `ing_ready` can still rise for a cycle until
   four beats wait in the block; the specification now says so.
 * Top hold was +4.7 to +6.1 ps at FF after the final stage's route in
@@ -128,7 +129,8 @@ Open (the first also in signoff/pending):
   pinned threads (runs/19), so a clean run builds new databases that must
   sign off on their own.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
-  on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26).
+  on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26, the ECOs
+  +5.6 and +8.9 ps in runs/27).
 * The channel is about three times the requirements' estimate of 28,000
   cells (runs/01).
 * Timing figures rest on the typical-only SRAM views, so they are
