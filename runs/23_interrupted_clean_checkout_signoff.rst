@@ -5,7 +5,7 @@ Run 23: a fifth clean run, stopped by a machine restart
 The fifth ``make -j5 signoff`` from a clean checkout ran on 2248c7c, in a
 clone with build/ a link to an empty folder. It started at 23:40 UTC and
 was stopped about 3 h 20 min in, when the machine restarted. The restart
-also emptied the folder under /var/cache that held the clone's build
+also emptied the machine's cache folder that held the clone's build
 folder, so its databases, logs, check results and the sign-off command's
 output are gone, and the clone's recorded rows of runs/signoff.csv were
 not kept. The figures below were read from the run's log and stage

@@ -3,7 +3,7 @@ Run 24: the sixth clean run, with the frozen top's clock pins repaired
 ======================================================================
 
 The sixth ``make -j5 signoff RUN=24`` from a clean checkout ran on 34eff50,
-in a clone with build/ a link to an empty folder under /var/cache. It is
+in a clone with build/ a link to an empty folder outside it. It is
 the first clean run with the frozen top's clock-pin repair in ``6_eco``
 and the shared ECO swap procedures (runs/23). It started at 03:15 UTC.
 Sign-off runs are recorded in the clone's runs/signoff.csv. Timing figures

@@ -17,7 +17,7 @@ the other 11 runs.
 Every database of runs 12 to 24 is of the earlier RTL, so this run is the
 first to build the design as it now stands. ``make -j5 signoff RUN=25``
 started at 21:02 UTC in a clone of 31e7522, with build/ a link to an empty
-folder under /var/cache. At 21:41, during the channel's placement, the
+folder outside it. At 21:41, during the channel's placement, the
 clone was fast-forwarded to 66bd61c, which adds the bench run, its cases,
 the specification's corrections and the read-data crossing's reason; no
 stage reads any of these, so no stage key changed, and the sign-off runs
@@ -116,7 +116,7 @@ Not checked
 After this landing
 ==================
 
-The machine was replaced after this landing, and its /var/cache with it:
+The machine was replaced after this landing, and its cache folder with it:
 the channel ECO's measures and sign-off, and the trial of the new final
 stage on a copy of this run's routed channel, left no result. runs/26
 builds both fixes in a clean run.

@@ -3,8 +3,8 @@ Run 26: a clean run of the mended RTL with the setup and tree fixes
 =====================================================================
 
 ``make -j5 signoff RUN=26`` ran on 042c3fd, in a fresh clone with build/
-a link to an empty folder under /var/cache, on a machine that had just
-been replaced (nothing of runs 12 to 25 was left under /var/cache). It is
+a link to an empty folder outside it, on a machine that had just
+been replaced (nothing of runs 12 to 25 was left in its cache folder). It is
 the first clean run with the channel final stage's setup repair on the
 routed database and the top tree stage's delay stages above the
 levelling (runs/25). It started at 01:59 UTC. The sign-off rows written to

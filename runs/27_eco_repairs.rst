@@ -4,7 +4,7 @@ Run 27: the two ECO repairs on run 26's frozen design
 
 ``make -j5 signoff RUN=27`` ran in a clean clone at the same path as run
 26's, first on 7f7b3ea and then on 78815b5, with build/ a link to a copy of
-run 26's build folder under /var/cache (sign-off, check and hand-off
+run 26's build folder outside it (sign-off, check and hand-off
 folders left out). Every stage whose inputs' contents were unchanged was
 kept by its key, so the frozen channel and the frozen top are run 26's
 databases, and every check and sign-off ran again. This is not a clean
