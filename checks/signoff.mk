@@ -3,6 +3,7 @@
 CHECKS_OUT := build/checks
 STA := sta -no_init -no_splash -exit
 FLAT_JOBS ?= 2
+FLAT_ECO_JOBS ?= 3
 FLAT_THREADS ?= 2
 FLAT_SESSIONS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 FLAT_INPUTS = TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
@@ -98,16 +99,23 @@ result-handoff: $(SIGNOFF_BUILDS)
 # killed the channel ECO's (its process held 9.2 GB); four minutes later
 # the top's held 7.7 GB with a 12.4 GB yosys proof beside it, and the route
 # 7.8 GB. So one sign-off run at a time over both levels, in the
-# order channel, channel ECO, top, top ECO. Flat timing comes after the top
-# ECO's sign-off: in run 27 its two sessions beside that sign-off took the
-# machine to 46 GB, and the kernel killed the sign-off's process (11.7 GB).
+# order channel, channel ECO, top, top ECO. No flat timing runs beside a
+# sign-off run: in run 27 two flat sessions beside the top ECO's sign-off
+# took the machine to 46 GB, and the kernel killed the sign-off's process
+# (11.7 GB). The frozen netlists' flat timing runs between the top's
+# sign-off and the top ECO's, beside the top ECO's repair stages (up to
+# 15.5 GB), which are built by then in run 26's times (the top's sign-off
+# ended 90 minutes after the frozen top was built, the top ECO 134). The
+# ECO netlists' flat timing ends the run alone, FLAT_ECO_JOBS sessions at a
+# time. In run 26 the two flat timings took 58 minutes after the top ECO
+# was built; now the chain has about 20.
 result-scan-shift-top: | result-scan-shift-channel
 result-scan-isolation-top: | result-scan-isolation-channel
 result-signoff-channel-eco: | result-signoff-channel
 result-signoff-top: | result-signoff-channel-eco
-result-signoff-top-eco: | result-signoff-top
-result-flat-timing: | result-signoff-top-eco
-result-flat-timing-eco: | result-flat-timing
+result-flat-timing: | result-signoff-top
+result-signoff-top-eco: | result-signoff-top result-flat-timing
+result-flat-timing-eco: | result-signoff-top-eco
 
 $(SIGNOFF_RESULTS): result-%:
 	@mkdir -p $(CHECKS_OUT)
@@ -162,9 +170,9 @@ signoff-top-eco:
 # Flat timing, one sta session for each mode and corner, FLAT_JOBS at a time.
 # A session of the frozen netlists (func, SS) took 9.7 GB and 7.7 minutes
 # on two threads on run 16, beside other jobs.
-# $(call flat_run,FOLDER,INPUTS)
+# $(call flat_run,FOLDER,INPUTS[,JOBS])
 flat_run = rm -f $(1)/*/summary.txt; \
-  printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(FLAT_JOBS) -I@ sh -c '\
+  printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(or $(3),$(FLAT_JOBS)) -I@ sh -c '\
     mode=$${1%:*}; corner=$${1\#*:}; \
     env MODE=$$mode CORNER=$$corner OUT=$(1) $(2) \
       $(STA) -threads $(FLAT_THREADS) checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1' sh @; \
@@ -188,7 +196,7 @@ FLAT_ECO_INPUTS = FLOW_HOME=$(abspath $(ECO_KIT)) TOP_NETLIST=$(TOP)/eco/6_final
 
 flat-timing-eco:
 	@mkdir -p $(CHECKS_OUT)/flat_eco
-	@$(call flat_run,$(CHECKS_OUT)/flat_eco,$(FLAT_ECO_INPUTS))
+	@$(call flat_run,$(CHECKS_OUT)/flat_eco,$(FLAT_ECO_INPUTS),$(FLAT_ECO_JOBS))
 
 # Development run on the placed top, whose nets have no parasitics. It is
 # never a sign-off figure. FLAT_DEV_CHANNEL names a routed channel build.
