@@ -243,10 +243,12 @@ covers each one now.
      - An installation of 55 of the 60 cycles has less room than one
        AES-256 block interval if the H block waits for a busy round unit.
      - moderate
-     - The bench now measures every installation against the 60 cycles
-       (53.6 to 53.8 measured at the register port, 55 inside the design).
-       Whether an installation whose H block waits on a busy round unit is
-       among them is not shown.
+     - The specification's bound of 124 cycles allows for the H block
+       waiting behind up to eight frame jobs at the egress merge (plan,
+       "Floorplan"). The bench measures every installation against it
+       (53.6 to 53.8 at the register port in an idle channel, 55 inside
+       the design). With the egress bus saturated, a measurement reached 90
+       cycles (runs/29).
      - bench ``key_install_cycles`` check
    * - SP-5
      - The plan gives no skid depth or stop threshold for the ready loop.

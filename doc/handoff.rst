@@ -270,7 +270,7 @@ only through the top.
    * - After ``reg_rst_n`` rises, the host may raise ``csr_req`` in the first
        cycle. The acknowledge waits until the core half is idle, which takes
        at most 6 ``reg_clk`` cycles plus the rest of an access already taken
-       (up to 60 ``core_clk`` cycles for a key installation).
+       (up to 124 ``core_clk`` cycles for a key installation).
      - interface.rst, "Resets"
 
 The 4-beat FIFO follows from the contended credit-to-beat bound of 150

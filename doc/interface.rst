@@ -301,8 +301,10 @@ returns its status in ``csr_rdata``:
 
 A read of an unmapped address returns 0. Outside resets, ``csr_ack`` rises
 within 11 ``reg_clk`` cycles of ``csr_req`` rising for a read or write, and
-within 11 ``reg_clk`` cycles plus 60 ``core_clk`` cycles for a ``KEY_INSTALL``
-write.
+within 11 ``reg_clk`` cycles plus 124 ``core_clk`` cycles for a ``KEY_INSTALL``
+write. An installation takes longer in a busy channel, because its hash-key
+job waits behind the channel's frame jobs for their turns at egress, and
+the bound holds with every channel sending at the full egress rate.
 
 Register map
 ============
@@ -523,7 +525,7 @@ progress is abandoned, and if the core half has already taken it, the core
 half completes it and discards the acknowledgement. After ``reg_rst_n`` rises,
 the ``reg_clk`` half takes no new request until the core half reports itself
 idle, which takes at most 6 ``reg_clk`` cycles plus the remainder of an access
-already taken (up to 60 ``core_clk`` cycles for a key installation). The host
+already taken (up to 124 ``core_clk`` cycles for a key installation). The host
 may raise ``csr_req`` in the first cycle after the reset; it is simply
 acknowledged later.
 

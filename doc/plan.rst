@@ -323,15 +323,27 @@ no tag.
 The pair stages carry the round-key writes and the register accesses, which
 are not on a frame's path. Each adds one cycle out and one back, so a
 channel register access takes two cycles more than without them and a key
-installation four. In simulation of the top with its real channels an
-AES-256 installation takes 55 cycles from the core half taking the access
-to its acknowledge (51 without the stages), within the 60 ``core_clk`` cycles
-that the specification allows an installation.
-That also rules out a second cycle per round key in the key expansion,
-which would add 14 cycles for AES-256. A pair stage passes read data only
-from a channel that answers, so the register port takes the OR of the four
-pairs instead of a mux on the target channel. Frames never pass the pair
-stages, and the credit loop above is unchanged.
+installation four. In simulation of the top with its real channels and no
+traffic, an AES-256 installation takes 55 cycles from the core half taking
+the access to its acknowledge (51 without the stages). A pair stage passes
+read data only from a channel that answers, so the register port takes the
+OR of the four pairs instead of a mux on the target channel. Frames never
+pass the pair stages, and the credit loop above is unchanged.
+
+In a busy channel the hash-key job waits behind frame jobs. While it waits
+for its cipher slot no frame job issues, so the jobs ahead of it are those
+in the job queue when the wait begins, eight at most. Each of them that
+makes a beat needs room in the four-beat output queue, and when all eight
+channels send, the egress merge takes a beat from the channel once in 8
+cycles. The eighth job therefore enters the format stage at most 64 cycles
+after the wait begins. The hash-key block runs its rounds meanwhile behind
+those jobs' blocks, and a round unit passes a block every 7 cycles
+(AES-256), faster than the merge, so H is stored a few cycles after the
+last job ahead leaves, well within the 21 cycles that the same steps take
+in an idle channel. An installation thus takes at most 55 + 64 = 119
+cycles, and the specification allows 124 ``core_clk`` cycles. A second
+cycle per round key in the key expansion would add 14 cycles for AES-256
+and break that bound, so the expansion keeps one cycle per round key.
 
 The register port, clocks, resets and scan pins enter through the centre of
 the south edge. The core clock is rooted at the spine's centre, and the tree

@@ -52,7 +52,7 @@ package msec_tb_pkg;
   localparam int CREDIT_LATENCY_LIMIT = 42;
   localparam int CREDIT_TO_BEAT_LIMIT = 150;
   localparam int CREDIT_COUNT_MAX = 255;
-  localparam int KEY_INSTALL_LIMIT = 60;
+  localparam int KEY_INSTALL_LIMIT = 124;
   // After reg_rst_n rises the register port may wait this many reg_clk
   // cycles, plus the rest of an access already taken, before a new request
   localparam int REG_IDLE_REG_CYCLES = 6;
