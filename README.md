@@ -133,7 +133,7 @@ Open (the first also in signoff/pending):
   on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26, the ECOs
   +5.6 and +8.9 ps in runs/27).
 * No run of the bench installs keys while egress is saturated, so its
-  key-installation check sees near-idle times only. The bound of 124
+  key-installation check does not meet the longest waits. The bound of 124
   cycles rests on the plan's derivation and on one scratch measurement of
   360 installations (90 cycles at most, runs/29).
 * The channel is about three times the requirements' estimate of 28,000
