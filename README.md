@@ -97,9 +97,9 @@ both levels, and every control mutant at the top is caught. The frozen
 channel and the frozen top of the mended design each gave SIGNOFF PASS in
 one clean `make signoff` (runs/26, 042c3fd), with flat timing, scan shift,
 scan isolation, floorplan, SLVT and hand-off checks passing, and both ECO
-databases gave SIGNOFF PASS in runs/27 (78815b5). CI on 78815b5 passed 8
-of 8 targets in 21 minutes (clean clone, empty HOME, at nice 19 beside
-run 27).
+databases gave SIGNOFF PASS in runs/27 (78815b5). CI on b8ad011 (the
+bench with the key installation bound of 124 cycles) passed 8 of 8 targets
+in 26 minutes (clean clone, empty HOME, at nice 19 beside run 28).
 
 The ingress start needed a new run of the frozen design and of its
 kit-update ECO at both levels, since no routed database of the earlier RTL
