@@ -263,16 +263,57 @@ def workload():
 
 def throughput():
     case = Case("throughput", 2)
-    for port, key_length in ((0, 32), (6, 16)):
+    measured = (0, 6)
+    for port, key_length in zip(measured, (32, 16)):
         settings = case.settings(sci_enable=True, an=1)
         case.association(case.setup, channel_of(port), 0, case.key(key_length), **settings)
         case.frame(port, 0, 2000)
         case.depth[port] = 64
+
+    # Second part: every port on its own association behind the measured
+    # frames, with deep MAC FIFOs so that egress runs ahead of the lines
+    first_index = 1
+    installed_index = 24
+    rounds = 6
+    deep_fifo = 255
+    for key_length in (16, 32):
+        case.setup.writes(m.key_writes(case.key(key_length)))
+        for port in range(m.PORTS):
+            if (32 if port % 2 == 0 else 16) == key_length:
+                case.setup.write(*m.install_write(channel_of(port), first_index + local(port)))
+    for port in range(m.PORTS):
+        settings = case.settings(xpn=port % 4 == 3, sci_enable=port % 3 != 0, an=port % 4)
+        case.setup.writes(m.association_writes(channel_of(port), first_index + local(port), **settings))
+        if port not in measured:
+            case.depth[port] = deep_fifo
+    for port in range(m.PORTS):
+        for kind in ("short", "long", "short", "short", "long", "short", "long", "short"):
+            length = case.rng.randint(14, 200) if kind == "short" else case.rng.randint(1000, 2000)
+            case.frame(port, first_index + local(port), length)
     case.send(frames_between(case, 0, None))
 
-    for port in (0, 6):
+    # Phase 1 holds the second part until the measured frames have left
+    gates = {port: (1 if port in measured else 0, 0) for port in range(m.PORTS)}
+    case.phase(DRAINED, gates)
+
+    # Phase 2: once egress is saturated, keys of both lengths go into an
+    # idle association of every channel in turn
+    ops = case.phase(TAKEN, {})
+    ops.wait(500)
+    for number in range(rounds):
+        key_length = 32 if number % 2 else 16
+        ops.writes(m.key_writes(case.key(key_length)))
+        for channel in range(m.CHANNELS):
+            base = m.association_base(channel, installed_index + number)
+            if ops.write(*m.install_write(channel, installed_index + number)) != m.STATUS_DONE:
+                raise m.ModelError(f"installation into channel {channel} association {installed_index + number} refused")
+            ops.read(base + m.REG_CONFIG)
+
+    for port in measured:
         case.final.read(m.association_base(channel_of(port), 0) + m.REG_PN_LO)
-    case.words = [0, 6, 16, 56]
+    for channel in range(m.CHANNELS):
+        case.final.read(m.association_base(channel, first_index + channel % m.PORTS_PER_CHANNEL) + m.REG_PN_LO)
+    case.words = [0, 6, 16, 56, 2, 95]
     return case
 
 
