@@ -46,6 +46,18 @@ module msec_tb_host
   int      installs_done = 0;
   int      installs_timed = 0;
 
+  // Egress load over the key installations of one phase, from the first
+  // installation's request to the last one's acknowledge
+  bit      load_watch = 0;
+  int      load_installs = 0;
+  longint  load_from = -1;
+  longint  load_to = -1;
+  longint  load_busy_from = 0;
+  longint  load_busy_to = 0;
+  longint  load_channel_from [NUM_PORTS / PORTS_PER_CHANNEL];
+  longint  load_channel_to [NUM_PORTS / PORTS_PER_CHANNEL];
+  real     load_lowest = -1.0;
+
   always @(posedge core_rst_n) begin
     core_rise_time = $realtime;
   end
@@ -94,6 +106,8 @@ module msec_tb_host
     longint start;
     realtime raise_time;
     realtime sample_time;
+    bit watched;
+    longint busy_at_raise;
 
     done = 0;
     rdata = '0;
@@ -109,6 +123,13 @@ module msec_tb_host
     csr_write = write;
     csr_addr = addr;
     csr_wdata = wdata;
+    watched = load_watch && channel_key_install(write, addr);
+    busy_at_raise = msec_tb.u_monitor.egress_busy;
+    if (watched && load_from < 0) begin
+      load_from = cycle;
+      load_busy_from = busy_at_raise;
+      load_channel_from = msec_tb.u_monitor.channel_beats;
+    end
 
     // A register reset abandons the access at once
     waited = 0;
@@ -138,6 +159,9 @@ module msec_tb_host
     rdata = csr_rdata;
     ack_cycle = cycle;
     timed_access(write, addr, rdata, raise_time, sample_time);
+    if (watched) begin
+      load_mark(start, busy_at_raise);
+    end
     #(DRIVE_DELAY);
     csr_req = 1'b0;
     csr_write = 1'($urandom);
@@ -200,6 +224,40 @@ module msec_tb_host
       longest_other = handshake;
       longest_other_addr = addr;
     end
+  endfunction
+
+  function automatic void load_mark(longint raised, longint busy_at_raise);
+    real share;
+    load_installs++;
+    load_to = cycle;
+    load_busy_to = msec_tb.u_monitor.egress_busy;
+    load_channel_to = msec_tb.u_monitor.channel_beats;
+    share = percent(load_busy_to - busy_at_raise, cycle - raised);
+    if (load_lowest < 0.0 || share < load_lowest) begin
+      load_lowest = share;
+    end
+  endfunction
+
+  function automatic real percent(longint part, longint whole);
+    return (whole <= 0) ? 0.0 : real'($rtoi(10000.0 * real'(part) / real'(whole) + 0.5)) / 100.0;
+  endfunction
+
+  function automatic real load_share();
+    return percent(load_busy_to - load_busy_from, load_to - load_from);
+  endfunction
+
+  // A channel's beats against one beat in every NUM_CHANNELS cycles
+  function automatic real load_channel_lowest();
+    real lowest;
+    lowest = -1.0;
+    foreach (load_channel_to[c]) begin
+      automatic real share = percent(longint'($size(load_channel_to)) * (load_channel_to[c] - load_channel_from[c]),
+                                     load_to - load_from);
+      if (lowest < 0.0 || share < lowest) begin
+        lowest = share;
+      end
+    end
+    return lowest;
   endfunction
 
   // Core clock cycles beyond the crossing, rounded to 0.01

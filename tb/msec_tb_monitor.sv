@@ -64,6 +64,11 @@ module msec_tb_monitor
   int     pause_cycles = 0;
   int     rule_breaks = 0;
 
+  // Egress load: cycles with a beat, and beats of each channel
+  localparam int NUM_CHANNELS = NUM_PORTS / PORTS_PER_CHANNEL;
+  longint egress_busy = 0;
+  longint channel_beats [NUM_CHANNELS];
+
   // Trace window (+trace_from=N +trace_to=M)
   longint trace_from = -1;
   longint trace_to = -1;
@@ -82,6 +87,9 @@ module msec_tb_monitor
     end
     for (int i = 0; i <= PAUSE_REACTION_CYCLES; i++) begin
       pause_recent[i] = '0;
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      channel_beats[c] = 0;
     end
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -177,6 +185,11 @@ module msec_tb_monitor
       end else if (ing_ready) begin
         ready_seen = 1;
       end
+    end
+
+    if (egr_valid && core_rst_n && int'(egr_port) < NUM_PORTS) begin
+      egress_busy++;
+      channel_beats[int'(egr_port) / PORTS_PER_CHANNEL]++;
     end
 
     // Traffic manager rules, so that a stall is never the bench's own doing

@@ -23,6 +23,7 @@ module msec_tb_sequence
   bit          reset_event [MAX_PHASES + 1];
   int          probe_end [NUM_PORTS];
   int          own_base = 0;
+  int          load_phase = 0;
 
   // Run state
   longint      watchdog_cycles = 150000;
@@ -208,7 +209,9 @@ module msec_tb_sequence
     if (phase == 1 && (test_name == "reg_reset" || test_name == "both_resets")) begin
       run_sweep(name);
     end else begin
+      msec_tb.u_host.load_watch = (phase == load_phase);
       msec_tb.u_host.run_list(name, 1);
+      msec_tb.u_host.load_watch = 0;
     end
     end_phase(phase);
     note($sformatf("phase %0d ends", phase));
@@ -324,7 +327,24 @@ module msec_tb_sequence
     add_figure("aes256_block_cycles", long_key);
     add_figure("aes128_block_cycles", short_key);
     add_figure("ghash_digit_bits", real'(capability[7:0]));
+    check_load(real'(own(5)));
   endtask
+
+  // The installations of the loaded phase count only if egress carried a
+  // beat in at least the given share of their cycles
+  function automatic void check_load(real floor);
+    real share;
+    if (msec_tb.u_host.load_installs == 0) begin
+      fail($sformatf("phase %0d made no key installation, so none was made under load", load_phase));
+      return;
+    end
+    share = msec_tb.u_host.load_share();
+    add_figure("egress_busy_percent", share);
+    if (share < floor) begin
+      fail($sformatf("egress carried a beat in %0.2f%% of cycles %0d to %0d, while keys were installed, below %0.0f%%",
+                     share, msec_tb.u_host.load_from, msec_tb.u_host.load_to, floor));
+    end
+  endfunction
 
   // Steady-state interval between beats of a port's first frame: the slope
   // of a least-squares line through the beats' cycles over the window, to
@@ -821,6 +841,12 @@ module msec_tb_sequence
       $display("SUMMARY register timing: no global access timed; %0d of %0d key installations timed",
                msec_tb.u_host.installs_timed, msec_tb.u_host.installs_done);
     end
+    if (msec_tb.u_host.load_installs > 0) begin
+      $display("SUMMARY egress load: %0d key installations in cycles %0d to %0d, egress busy in %0.2f%% of them, lowest over one installation %0.2f%%, lowest channel %0.2f%% of one beat in %0d cycles",
+               msec_tb.u_host.load_installs, msec_tb.u_host.load_from, msec_tb.u_host.load_to,
+               msec_tb.u_host.load_share(), msec_tb.u_host.load_lowest,
+               msec_tb.u_host.load_channel_lowest(), NUM_PORTS / PORTS_PER_CHANNEL);
+    end
     if (traffic_start > 0) begin
       $display("SUMMARY traffic from cycle %0d to %0d", traffic_start, traffic_end);
     end
@@ -915,6 +941,12 @@ module msec_tb_sequence
         end
       end
       "throughput": begin
+        load_phase = int'(own(4));
+        // Every port gets a turn once a lap, so a started frame waits at
+        // most NUM_PORTS cycles anyway. With the usual 40, some 40 ports in
+        // mid-frame would keep every frame start waiting for as long as the
+        // long frames last, and leave a channel without beats.
+        msec_tb.u_traffic.urgent_cycles = NUM_PORTS;
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
