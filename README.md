@@ -71,7 +71,7 @@ the mended design's.
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
 | Credit return to first beat, AES-256 | at most 42 cycles | 13 | bench `latency`, a3d5c67 |
 | Contended credit to beat | at most 150 cycles (specification's own) | 126 | bench `latency`, a3d5c67 |
-| Key installation, `csr_req` to `csr_ack` | 11 `reg_clk` cycles plus 124 `core_clk` cycles (plan: 55 idle, plus 64 for eight merge turns) | 55 core cycles idle (AES-256); up to 90 with every channel sending and egress saturated, 360 installations over 4 seeds in a scratch copy of the bench | runs/29 (c76f477) |
+| Key installation, `csr_req` to `csr_ack` | 11 `reg_clk` cycles plus 124 `core_clk` cycles (plan: 55 idle, plus 64 for eight merge turns) | 55 core cycles idle (AES-256); up to 90 with every channel sending and egress saturated, 360 installations over 4 seeds in a scratch copy of the bench; 86.6 beyond the crossing in bench `throughput`, 48 installations with egress busy in 100% of their cycles | runs/29 (c76f477); bench `throughput`, 08ef955 |
 | Coverage, each level | 90% of lines and branches | channel 99.7% / 99.4%; top 99.76% / 99.52% after the top RTL change | runs/12; runs/15 (c9cc9bf) |
 | Mutants | sign-off bars | channel 30 of 30, one more proved equivalent (control 19 of 20); top 29 of 30 (control 20 of 20). Survivors: channel 108 and top 17, shown equivalent (tb/README.rst) | CI on 042c3fd |
 | Channel cells (estimate 28,000) | sign-off size check | 81,380 synthesized, passes; 99,841 routed | runs/26 (042c3fd) |
@@ -132,10 +132,11 @@ Open (the first also in signoff/pending):
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
   on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26, the ECOs
   +5.6 and +8.9 ps in runs/27).
-* No run of the bench installs keys while egress is saturated, so its
-  key-installation check does not meet the longest waits. The bound of 124
-  cycles rests on the plan's derivation and on one scratch measurement of
-  360 installations (90 cycles at most, runs/29).
+* The bound of 124 cycles for a key installation rests on the plan's
+  derivation. The bench's ``throughput`` run now installs 48 keys with
+  egress busy in 100% of the cycles (86.6 cycles at most) and a scratch
+  measurement of 360 installations reached 90 (runs/29), but no run shows
+  that no traffic pattern comes closer to the bound.
 * The channel is about three times the requirements' estimate of 28,000
   cells (runs/01).
 * Timing figures rest on the typical-only SRAM views, so they are
