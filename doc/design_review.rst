@@ -248,7 +248,8 @@ covers each one now.
        "Floorplan"). The bench measures every installation against it
        (53.6 to 53.8 at the register port in an idle channel, 55 inside
        the design). With the egress bus saturated, a measurement reached 90
-       cycles (runs/29).
+       cycles (runs/29), and the bench's ``throughput`` run installs 48 keys
+       so (86.6 cycles at most).
      - bench ``key_install_cycles`` check
    * - SP-5
      - The plan gives no skid depth or stop threshold for the ready loop.
