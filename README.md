@@ -97,9 +97,10 @@ both levels, and every control mutant at the top is caught. The frozen
 channel and the frozen top of the mended design each gave SIGNOFF PASS in
 one clean `make signoff` (runs/26, 042c3fd), with flat timing, scan shift,
 scan isolation, floorplan, SLVT and hand-off checks passing, and both ECO
-databases gave SIGNOFF PASS in runs/27 (78815b5). CI on b8ad011 (the
-bench with the key installation bound of 124 cycles) passed 8 of 8 targets
-in 26 minutes (clean clone, empty HOME, at nice 19 beside run 28).
+databases gave SIGNOFF PASS in runs/27 (78815b5). CI on c7708a9 (the
+bench with the key installation bound of 124 cycles and `throughput`'s
+loaded installations) passed 8 of 8 targets in 24 minutes (clean clone,
+empty HOME, at nice 19 beside run 28).
 
 The ingress start needed a new run of the frozen design and of its
 kit-update ECO at both levels, since no routed database of the earlier RTL
@@ -133,7 +134,7 @@ Open (the first also in signoff/pending):
   on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26, the ECOs
   +5.6 and +8.9 ps in runs/27).
 * The bound of 124 cycles for a key installation rests on the plan's
-  derivation. The bench's ``throughput`` run now installs 48 keys with
+  derivation. The bench's `throughput` run now installs 48 keys with
   egress busy in 100% of the cycles (86.6 cycles at most) and a scratch
   measurement of 360 installations reached 90 (runs/29), but no run shows
   that no traffic pattern comes closer to the bound.
