@@ -548,3 +548,25 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 
      - 
      - 
+   * - 28
+     - channel
+     - c76f477
+     - whole make signoff from an empty build folder (still running when recorded): routed, final stage with run 26's 506 LVT swaps; SIGNOFF PASS, 28 checks; scan, floorplan and SLVT checks pass (runs/28)
+     - +4.6
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 99,841
+     - 13,022
+   * - 28
+     - channel ECO
+     - c76f477
+     - the same run: SIGNOFF PASS, 29 checks; measures pass (runs/28)
+     - +5.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 
+     - 13,165

@@ -30,7 +30,11 @@ That make did not end whole: the kernel killed the top ECO's sign-off
 beside flat timing for memory, and the last three checks ran by their own
 targets (flat timing now waits for that sign-off, c17af0c). No single
 `make signoff` has yet passed whole, so the design is not signed off by
-the project's own rule, and release 1.0 is not made.
+the project's own rule, and release 1.0 is not made. A whole `make
+signoff` from an empty build folder (runs/28, c76f477) was still running
+at this commit: it had signed off the frozen channel (+4.6/+13.2 ps, as in
+run 26) and the channel ECO (+5.6/+8.8 ps, as in run 27), with the
+channel's and the top's scan, floorplan and SLVT checks passing.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
