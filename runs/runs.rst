@@ -537,17 +537,6 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 4,941
-   * - 29
-     - top, RTL bench
-     - c76f477
-     - scratch bench with every channel sending and egress saturated, 4 seeds, 360 key installations: up to 90 core cycles, above the 60 then specified; the bound is now 124 (runs/29)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
    * - 28
      - channel
      - c76f477
@@ -570,3 +559,14 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 13,165
+   * - 29
+     - top, RTL bench
+     - c76f477
+     - scratch bench with every channel sending and egress saturated, 4 seeds, 360 key installations: up to 90 core cycles, above the 60 then specified; the bound is now 124 (runs/29)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
