@@ -11,8 +11,8 @@ two top sign-offs and the ECO netlists' flat timing at three sessions
 typical-only SRAM views, so they are estimates.
 
 This record was written while the run was still going, after about five
-and a half hours. The frozen top's sign-off, the top ECO, its sign-off and
-both flat timings had not ended.
+and three quarter hours. The top ECO was built, and its sign-off and both
+flat timings had not ended.
 
 Results so far
 ==============
@@ -21,6 +21,8 @@ From ``build/checks``::
 
   PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed (59 min)
   PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed (53 min)
+  PASS signoff-top              SIGNOFF PASS msec_top: 29 passed (80 min)
+  PASS eco-measures-top         ECO measures: all passed (0 min)
   PASS eco-measures-channel     ECO measures: all passed (0 min)
   PASS scan-shift-channel       SCAN SHIFT PASS msec_channel: 4 chains, 2687 cycles, 2 runs (2 min)
   PASS scan-isolation-channel   SCAN ISOLATION PASS msec_channel: 40147 outputs independent of 4 scan inputs (2 min)
@@ -52,6 +54,12 @@ From ``build/checks``::
      - +8.77
      - 13,165
      - 55.4
+   * - top
+     - PASS
+     - +5.38
+     - +5.36
+     - 4,775
+     - 455.0
 
 The channel came out exactly as in run 26: 99,841 routed cells, the same
 506 LVT swaps and 6 nets routed again by the final stage's setup repair, and
@@ -60,7 +68,11 @@ hold repair of ``scan_in[2]`` in its second repair stage.
 
 The top did not repeat run 26's route: 33,372 routed cells against 34,184.
 Its final stage read -20.4 ps of setup and -15.7 ps of hold before its
-repair, which added 157 hold buffers and routed 314 nets again.
+repair, which added 157 hold buffers and routed 314 nets again. Its
+sign-off passed with a port skew of 21.0 ps at SS (limit 48.5, at
+``u_egress_merge.egr_data[94]``), against 48.0 ps in run 26, and a
+clock-pin slew of 52.5 ps at TT (limit 60). Static IR drop was 0.98% on
+VDD and 0.96% on VSS.
 
 Stage times
 ===========

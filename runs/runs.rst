@@ -559,6 +559,17 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 
      - 13,165
+   * - 28
+     - top
+     - c76f477
+     - the same run: a route unlike run 26's; final stage 157 hold buffers; SIGNOFF PASS, 29 checks, port skew 21.0 ps, clock-pin slew 52.5 ps, IR 0.98%; measures of the top ECO pass (runs/28)
+     - +5.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 33,372
+     - 4,775
    * - 29
      - top, RTL bench
      - c76f477

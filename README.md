@@ -33,8 +33,9 @@ targets (flat timing now waits for that sign-off, c17af0c). No single
 the project's own rule, and release 1.0 is not made. A whole `make
 signoff` from an empty build folder (runs/28, c76f477) was still running
 at this commit: it had signed off the frozen channel (+4.6/+13.2 ps, as in
-run 26) and the channel ECO (+5.6/+8.8 ps, as in run 27), with the
-channel's and the top's scan, floorplan and SLVT checks passing.
+run 26), the channel ECO (+5.6/+8.8 ps, as in run 27) and the frozen top
+(+5.4/+5.4 ps, port skew 21.0 ps of 48.5), with the channel's and the
+top's scan, floorplan and SLVT checks passing.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
