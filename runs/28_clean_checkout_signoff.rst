@@ -10,9 +10,9 @@ two top sign-offs and the ECO netlists' flat timing at three sessions
 (c76f477). It started at 22:25 UTC. Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
-This record was written while the run was still going, after about five
-and three quarter hours. The top ECO was built, and its sign-off and both
-flat timings had not ended.
+This record was written while the run was still going, after about six
+and a quarter hours. The top ECO was built, and its sign-off and the ECO
+netlists' flat timing had not ended.
 
 Results so far
 ==============
@@ -23,6 +23,10 @@ From ``build/checks``::
   PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed (53 min)
   PASS signoff-top              SIGNOFF PASS msec_top: 29 passed (80 min)
   PASS eco-measures-top         ECO measures: all passed (0 min)
+  PASS flat-timing              flat timing: 0 of 6 mode and corner sessions failed (29 min)
+  PASS scan-shift-eco           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs (3 min)
+  PASS scan-isolation-eco       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs (4 min)
+  PASS handoff                  handoff: 4 sets in build/handoff, run 28 (3 min)
   PASS eco-measures-channel     ECO measures: all passed (0 min)
   PASS scan-shift-channel       SCAN SHIFT PASS msec_channel: 4 chains, 2687 cycles, 2 runs (2 min)
   PASS scan-isolation-channel   SCAN ISOLATION PASS msec_channel: 40147 outputs independent of 4 scan inputs (2 min)
@@ -72,7 +76,8 @@ repair, which added 157 hold buffers and routed 314 nets again. Its
 sign-off passed with a port skew of 21.0 ps at SS (limit 48.5, at
 ``u_egress_merge.egr_data[94]``), against 48.0 ps in run 26, and a
 clock-pin slew of 52.5 ps at TT (limit 60). Static IR drop was 0.98% on
-VDD and 0.96% on VSS.
+VDD and 0.96% on VSS. Flat timing of the frozen netlists passed all six
+sessions, with +6.4 ps of setup at SS and +5.4 ps of hold at FF (func).
 
 Stage times
 ===========
