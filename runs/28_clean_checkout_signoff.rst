@@ -10,32 +10,33 @@ two top sign-offs and the ECO netlists' flat timing at three sessions
 (c76f477). It started at 22:25 UTC. Timing figures rest on the
 typical-only SRAM views, so they are estimates.
 
-This record was written while the run was still going, after about six
-and a quarter hours. The top ECO was built, and its sign-off and the ECO
-netlists' flat timing had not ended.
+Results
+=======
 
-Results so far
-==============
+The run took 432 minutes and ended with exit 0: 0 of its 20 checks
+failed. From ``build/checks/summary.txt``::
 
-From ``build/checks``::
-
-  PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed (59 min)
-  PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed (53 min)
-  PASS signoff-top              SIGNOFF PASS msec_top: 29 passed (80 min)
+  PASS signoff-channel          SIGNOFF PASS msec_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (59 min)
+  PASS signoff-top              SIGNOFF PASS msec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (80 min)
+  PASS signoff-channel-eco      SIGNOFF PASS msec_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record (53 min)
+  PASS signoff-top-eco          SIGNOFF PASS msec_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record (49 min)
+  PASS eco-measures-channel     ECO measures: all passed (0 min)
   PASS eco-measures-top         ECO measures: all passed (0 min)
   PASS flat-timing              flat timing: 0 of 6 mode and corner sessions failed (29 min)
-  PASS scan-shift-eco           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs (3 min)
-  PASS scan-isolation-eco       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs (4 min)
-  PASS handoff                  handoff: 4 sets in build/handoff, run 28 (3 min)
-  PASS eco-measures-channel     ECO measures: all passed (0 min)
-  PASS scan-shift-channel       SCAN SHIFT PASS msec_channel: 4 chains, 2687 cycles, 2 runs (2 min)
-  PASS scan-isolation-channel   SCAN ISOLATION PASS msec_channel: 40147 outputs independent of 4 scan inputs (2 min)
-  PASS floorplan-final-channel  55.6% of the core at the floorplan, same core at final (0 min)
-  PASS slvt-channel             0.00% SLVT of 99841 cells (0 min)
-  PASS floorplan-final-top      widest gap 8.640 um (at most 10) (0 min)
-  PASS slvt-top                 0.00% SLVT of 33372 cells (0 min)
-  PASS scan-shift-top           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs (3 min)
-  PASS scan-isolation-top       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs (5 min)
+  PASS flat-timing-eco          flat timing: 0 of 6 mode and corner sessions failed (19 min)
+  PASS scan-shift-channel       SCAN SHIFT PASS msec_channel: 4 chains, 2687 cycles, 2 runs, 132 s (2 min)
+  PASS scan-shift-top           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs, 106 s (3 min)
+  PASS scan-isolation-channel   SCAN ISOLATION PASS msec_channel: 40147 outputs independent of 4 scan inputs with scan_en at 0, 180 s (2 min)
+  PASS scan-isolation-top       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs with scan_en at 0, 112 s (5 min)
+  PASS scan-shift-eco           SCAN SHIFT PASS msec_top: 9 chains, 10559 cycles, 2 runs, 87 s (3 min)
+  PASS scan-isolation-eco       SCAN ISOLATION PASS msec_top: 22163 outputs independent of 9 scan inputs with scan_en at 0, 102 s (4 min)
+  PASS floorplan-final-channel  PASS utilization            55.6% of the core at the floorplan (56 +- 2), same core at final (0 min)
+  PASS floorplan-final-top      PASS channel_gaps           widest gap 8.640 um (at most 10) (0 min)
+  PASS slvt-channel             PASS msec_channel slvt_share  0.00% SLVT of 99841 cells (LVT 37083, RVT 62758, SLVT 0, SRAM Vt 0); limit 35%, plan 20% (0 min)
+  PASS slvt-top                 PASS msec_top     slvt_share  0.00% SLVT of 33372 cells (LVT 13094, RVT 20278, SLVT 0, SRAM Vt 0); limit 35%, plan 20% (0 min)
+  PASS handoff                  handoff: 4 sets in build/handoff (msec_channel msec_channel_eco msec_top msec_top_eco), run 28 (3 min)
+  PASS stage-times              wall time and peak memory of every stage, build/checks/stage_times.txt
+  signoff: 0 of 20 checks failed, 432 minutes
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,12 @@ From ``build/checks``::
      - +5.36
      - 4,775
      - 455.0
+   * - top ECO
+     - PASS
+     - +6.09
+     - +6.32
+     - 4,860
+     - 456.8
 
 The channel came out exactly as in run 26: 99,841 routed cells, the same
 506 LVT swaps and 6 nets routed again by the final stage's setup repair, and
@@ -78,6 +85,17 @@ sign-off passed with a port skew of 21.0 ps at SS (limit 48.5, at
 clock-pin slew of 52.5 ps at TT (limit 60). Static IR drop was 0.98% on
 VDD and 0.96% on VSS. Flat timing of the frozen netlists passed all six
 sessions, with +6.4 ps of setup at SS and +5.4 ps of hold at FF (func).
+
+The top ECO's repair stages added 134 cells and needed no repeater move:
+its sign-off passed 30 checks with a port skew of 18.9 ps and a clock-pin
+slew of 53.1 ps at TT, and IR drop of 0.99%. Its measures: 6.55% of the
+instances changed (2,336 of 35,681, with 4,325 swaps), the channel ECO's
+6.46%. Flat timing of the ECO netlists passed all six sessions (+5.6 ps of
+setup at SS, +4.5 ps of hold at FF in shift).
+
+This is the first whole ``make signoff`` from an empty build folder in
+which every check passed, so the design is signed off by the project's
+rule, and the pending row for it is removed. ``make release`` was not run.
 
 Stage times
 ===========

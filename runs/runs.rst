@@ -540,7 +540,7 @@ WNS and TNS are setup, hold is the worst hold slack.
    * - 28
      - channel
      - c76f477
-     - whole make signoff from an empty build folder (still running when recorded): routed, final stage with run 26's 506 LVT swaps; SIGNOFF PASS, 28 checks; scan, floorplan and SLVT checks pass (runs/28)
+     - whole make signoff from an empty build folder, 0 of 20 checks failed, 432 min: routed, final stage with run 26's 506 LVT swaps; SIGNOFF PASS, 28 checks; scan, floorplan and SLVT checks pass (runs/28)
      - +4.6
      - 0
      - +13.2
@@ -570,6 +570,17 @@ WNS and TNS are setup, hold is the worst hold slack.
      - 0
      - 33,372
      - 4,775
+   * - 28
+     - top ECO
+     - c76f477
+     - the same run: repair stages added 134 cells, no repeater move; measures pass (6.55%); SIGNOFF PASS, 30 checks, port skew 18.9 ps; flat timing 6 of 6 on both netlist pairs (runs/28)
+     - +6.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 
+     - 4,860
    * - 29
      - top, RTL bench
      - c76f477

@@ -52,19 +52,19 @@ msec_top,bench_credit_latency_cycles,13
 msec_top,bench_cycles,15277
 msec_top,bench_ghash_digit_bits,32
 msec_top,bench_key_install_cycles,53.62
-msec_top,cell_area_um2,4857.49
+msec_top,cell_area_um2,4774.72
 msec_top,core_area_um2,292673
 msec_top,die_area_um2,297945
 msec_top,excepted_endpoints,372
 msec_top,exceptions,18
-msec_top,hold_slack_ns,0.005717
+msec_top,hold_slack_ns,0.005355
 msec_top,max_delays_ns,0.9697
 msec_top,period_ns,0.9697
-msec_top,power_mw,455.577
-msec_top,setup_slack_ns,0.007131
+msec_top,power_mw,454.949
+msec_top,setup_slack_ns,0.005379
 msec_top,synth_cells,20656
 msec_top,timed_endpoints,25054
-msec_top,wire_length_um,812540
+msec_top,wire_length_um,814845
 msec_top-eco,aes128_cycles_over_target,0
 msec_top-eco,aes256_cycles_over_target,0
 msec_top-eco,bench_aes128_block_cycles,5
@@ -74,16 +74,16 @@ msec_top-eco,bench_credit_latency_cycles,13
 msec_top-eco,bench_cycles,15277
 msec_top-eco,bench_ghash_digit_bits,32
 msec_top-eco,bench_key_install_cycles,53.62
-msec_top-eco,cell_area_um2,4941.15
+msec_top-eco,cell_area_um2,4859.78
 msec_top-eco,core_area_um2,292673
 msec_top-eco,die_area_um2,297945
 msec_top-eco,excepted_endpoints,372
 msec_top-eco,exceptions,18
-msec_top-eco,hold_slack_ns,0.007924
+msec_top-eco,hold_slack_ns,0.006319
 msec_top-eco,max_delays_ns,0.9697
 msec_top-eco,period_ns,0.9697
-msec_top-eco,power_mw,457.435
-msec_top-eco,setup_slack_ns,0.008919
+msec_top-eco,power_mw,456.791
+msec_top-eco,setup_slack_ns,0.006086
 msec_top-eco,synth_cells,20656
 msec_top-eco,timed_endpoints,25054
-msec_top-eco,wire_length_um,814865
+msec_top-eco,wire_length_um,816431

@@ -15,27 +15,15 @@ channel ahead of the beat, and the channel gained six input pins. Every
 database and sign-off result of runs 12 to 24 below is of the RTL before
 that change, and stands only as a record of the flow.
 
-Every database of the mended design has a SIGNOFF PASS, from two runs.
-The seventh clean run (runs/26, 042c3fd, `make signoff` from a clean
-checkout) signed off the frozen channel (+4.6 ps of setup at SS, +13.2 ps
-of hold at FF) and the frozen top (+7.1/+5.7 ps). Its two ECO databases
-each missed one check: a shift hold path from `scan_in[2]` in the channel
-(-1.0 ps) and the top's port skew (49.3 ps against 48.5). Both ECO repairs
-are mended (7f7b3ea, 78815b5), and neither touches a frozen stage. In
-runs/27, a `make signoff` that kept run 26's frozen databases by their
-stage keys and rebuilt both ECOs, the channel ECO (+5.6/+8.8 ps) and the
-top ECO (+8.9/+7.9 ps, port skew 44.5 ps) gave SIGNOFF PASS, with the ECO
-measures, flat timing, scan, floorplan, SLVT and hand-off checks passing.
-That make did not end whole: the kernel killed the top ECO's sign-off
-beside flat timing for memory, and the last three checks ran by their own
-targets (flat timing now waits for that sign-off, c17af0c). No single
-`make signoff` has yet passed whole, so the design is not signed off by
-the project's own rule, and release 1.0 is not made. A whole `make
-signoff` from an empty build folder (runs/28, c76f477) was still running
-at this commit: it had signed off the frozen channel (+4.6/+13.2 ps, as in
-run 26), the channel ECO (+5.6/+8.8 ps, as in run 27) and the frozen top
-(+5.4/+5.4 ps, port skew 21.0 ps of 48.5), with the channel's and the
-top's scan, floorplan and SLVT checks passing.
+The design is signed off. A whole `make signoff` from an empty build
+folder in a fresh clone (runs/28, c76f477, 432 minutes) passed all 20 of
+its checks: SIGNOFF PASS for the frozen channel (+4.6 ps of setup at SS,
++13.2 ps of hold at FF), the frozen top (+5.4/+5.4 ps, port skew 21.0 ps
+of 48.5), the channel ECO on the updated kit (+5.6/+8.8 ps) and the top
+ECO (+6.1/+6.3 ps, port skew 18.9 ps), with the ECO measures, flat timing
+on both netlist pairs, scan shift, scan isolation, floorplan, SLVT and
+hand-off checks passing. Release 1.0 (`make release`, doc/release.rst) is
+not made yet.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
@@ -69,8 +57,8 @@ the mended design's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | met, each SIGNOFF PASS: channel setup +4.6 ps at SS, hold +13.2 ps at FF; top +7.1/+5.7 ps; flat timing 6 of 6 sessions (+6.8/+6.4 ps). After the kit update: channel ECO +5.6/+8.8 ps, top ECO +8.9/+7.9 ps, flat timing 6 of 6 (+5.6/+7.9 ps) | runs/26 (042c3fd); runs/27 (78815b5) |
-| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: the frozen channel closed at +4.6 ps and the top at +7.1 ps; the ECOs took the update at +5.6 ps (channel, 6.46% changed) and +8.9 ps (top, 6.76% changed) | runs/26 (042c3fd), runs/27 (78815b5) |
+| Core clock at SS 0.63 V 100 C | 969.7 ps, setup and hold slack >= 0 | met, each SIGNOFF PASS in one whole `make signoff`: channel setup +4.6 ps at SS, hold +13.2 ps at FF; top +5.4/+5.4 ps; flat timing 6 of 6 sessions (+6.4/+5.4 ps). After the kit update: channel ECO +5.6/+8.8 ps, top ECO +6.1/+6.3 ps, flat timing 6 of 6 (+5.6/+4.5 ps) | runs/28 (c76f477) |
+| Setup margin for the kit update (plan) | 70 ps channel, 25 ps spine hops | not met: the frozen channel closed at +4.6 ps and the top at +5.4 ps; the ECOs took the update at +5.6 ps (channel, 6.46% changed) and +6.1 ps (top, 6.55% changed) | runs/28 (c76f477) |
 | AES-256 block interval (a block is 16 bytes of user data, or a frame's E(K,J0)) | max(7, 128/D) = 7 cycles | 7, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | AES-128 block interval (the same blocks) | max(5, 128/D) = 5 cycles | 5, over a 2000-byte frame at the ports | bench `throughput`, a3d5c67 |
 | GHASH digit width D | 16, 32 or 64 | 32 | runs/01 |
@@ -80,16 +68,16 @@ the mended design's.
 | Coverage, each level | 90% of lines and branches | channel 99.7% / 99.4%; top 99.76% / 99.52% after the top RTL change | runs/12; runs/15 (c9cc9bf) |
 | Mutants | sign-off bars | channel 30 of 30, one more proved equivalent (control 19 of 20); top 29 of 30 (control 20 of 20). Survivors: channel 108 and top 17, shown equivalent (tb/README.rst) | CI on 042c3fd |
 | Channel cells (estimate 28,000) | sign-off size check | 81,380 synthesized, passes; 99,841 routed | runs/26 (042c3fd) |
-| Top cells (estimate 10,000) | sign-off size check at 30,000 | 20,656 synthesized; 34,184 routed | runs/26 (042c3fd) |
+| Top cells (estimate 10,000) | sign-off size check at 30,000 | 20,656 synthesized; 33,372 routed | runs/28 (c76f477) |
 | Channel utilization | 56% | 55.6% at the floorplan; outline frozen at 214.272 x 142.560 um | runs/26 (042c3fd) |
 | Gaps between channels | at most 10 um | 8.64 um widest | runs/26 (042c3fd) |
 | SLVT share, each level | at most 35% (plan: 20%) | 0% at the channel (99,841 cells) and the top (34,184) | runs/26 (042c3fd) |
 | Layers | channel M1-M6; top M1-M7, power M8-M9 | channel routed on M2-M6; top on M2-M7, grid on M8-M9 | runs/09, runs/16 |
 | Static IR drop | 0.75% channel, 2.25% top | channel 0.48% (VSS), 0.47% (VDD); top 0.98% (VDD), 0.96% (VSS) | runs/26 (042c3fd) |
 | Slew, capacitance | 320 ps, Liberty limits | channel worst 276 ps at SS; top worst 287 ps at SS; no pin over | runs/26 (042c3fd) |
-| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | channel: port skew 24.8 ps, clock-pin slew 27.4 ps; top: port skew 48.0 ps, clock-pin slew 45.9 ps; channel ECO: 28.8 ps; top ECO: port skew 44.5 ps, clock-pin slew 49.3 ps | runs/26 (042c3fd); runs/27 (78815b5) |
+| Clock trees | signoff clocks (slew 60 ps at TT, port skew 48.5 ps) | top: port skew 21.0 ps, clock-pin slew 52.5 ps; top ECO: port skew 18.9 ps, clock-pin slew 53.1 ps; channel (runs/26, the same database): port skew 24.8 ps, clock-pin slew 27.4 ps | runs/28 (c76f477); runs/26 (042c3fd) |
 | DRC and LVS | no class beyond a stock block's | all four databases pass both | runs/26 (042c3fd); runs/27 (78815b5) |
-| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left (9,712 swapped), 6.46% changed beyond the swaps, outline, macros and pins unchanged; +5.6 ps setup, +8.8 ps hold; SIGNOFF PASS. Top: 0 banned left (4,394 swapped), 6.76% changed, outline, macros and pins unchanged; +8.9/+7.9 ps, IR 0.99%; SIGNOFF PASS; flat timing on the ECO netlists 6 of 6 | runs/27 (78815b5) |
+| Kit update ECO | no banned cell, under 10% changed, sign-off, flat timing | channel: 0 banned left (9,712 swapped), 6.46% changed beyond the swaps, outline, macros and pins unchanged; +5.6 ps setup, +8.8 ps hold; SIGNOFF PASS. Top: 4,325 swapped, 6.55% changed, outline, macros and pins unchanged; +6.1/+6.3 ps, IR 0.99%; SIGNOFF PASS; flat timing on the ECO netlists 6 of 6 | runs/28 (c76f477) |
 
 ## Closed and open
 
@@ -102,7 +90,9 @@ both levels, and every control mutant at the top is caught. The frozen
 channel and the frozen top of the mended design each gave SIGNOFF PASS in
 one clean `make signoff` (runs/26, 042c3fd), with flat timing, scan shift,
 scan isolation, floorplan, SLVT and hand-off checks passing, and both ECO
-databases gave SIGNOFF PASS in runs/27 (78815b5). CI on c7708a9 (the
+databases gave SIGNOFF PASS in runs/27 (78815b5). All four, with every
+other sign-off check, passed in one whole `make signoff` from an empty
+build folder (runs/28, c76f477), which signed the design off. CI on c7708a9 (the
 bench with the key installation bound of 124 cycles and `throughput`'s
 loaded installations) passed 8 of 8 targets in 24 minutes (clean clone,
 empty HOME, at nice 19 beside run 28).
@@ -112,23 +102,19 @@ kit-update ECO at both levels, since no routed database of the earlier RTL
 was kept. No ECO script or patch became unused by it: every script in eco/
 runs in `make signoff` at this commit.
 
-Open (the first also in signoff/pending):
+Open (signoff/pending has no rows):
 
-* No single `make signoff` has passed whole, and release 1.0 is not made
-  (doc/release.rst). The frozen databases were signed off in runs/26 and
-  the ECO databases in runs/27, which kept run 26's frozen databases, and
-  whose last three checks ran by their own targets after the kernel
-  killed the top ECO's sign-off for memory (runs/27).
+* Release 1.0 is not made (`make release`, doc/release.rst).
 * No stage of the frozen channel after the clock tree times shift hold
   from `scan_in`. The frozen channel kept +13.2 ps there in runs/26, from
   the tree stage's 20 ps repair; the ECO's repair now covers it.
-* The frozen top's port skew had 0.5 ps to spare (48.0 ps of 48.5 in
-  runs/26). The repeater move that mends it runs in the ECO's repair
-  stages only, so that the signed-off frozen databases stand.
+* The frozen top's port skew depends on the route: 48.0 ps of 48.5 in
+  runs/26, 21.0 ps in runs/28. The repeater move that mends a late port
+  register runs in the ECO's repair stages only.
 * While the stream stalls, `ing_ready` can still rise for a cycle until
   four beats wait in the block; the specification now says so.
 * Top hold was +4.7 to +6.1 ps at FF after the final stage's route in
-  runs 16 to 26, near the flow's own floor of 6 ps, which allows for flat
+  runs 16 to 28 (+5.4 ps at sign-off in runs/28), near the flow's own floor of 6 ps, which allows for flat
   timing reading hold 4 to 6 ps worse inside a block. The route of
   runs/26 left -57.8 ps of setup on the ingress buses to the far channels,
   which the repair stage took to +6.2 ps.
@@ -136,8 +122,8 @@ Open (the first also in signoff/pending):
   pinned threads (runs/19), so a clean run builds new databases that must
   sign off on their own.
 * The plan's setup margins for the kit update (70 ps in the channel, 25 ps
-  on spine hops) are not reached (+4.6 ps and +7.1 ps in runs/26, the ECOs
-  +5.6 and +8.9 ps in runs/27).
+  on spine hops) are not reached (+4.6 ps and +5.4 ps in runs/28, the ECOs
+  +5.6 and +6.1 ps).
 * The bound of 124 cycles for a key installation rests on the plan's
   derivation. The bench's `throughput` run now installs 48 keys with
   egress busy in 100% of the cycles (86.6 cycles at most) and a scratch
