@@ -115,3 +115,27 @@ Stage times
    * - channel ECO repair / route / repair / route / final
      - 7.9 / 52.3 / 8.2 / 14.0 / 6.3
      - 5.6 / 13.2 / 5.7 / 12.7 / 7.1
+
+Report excerpts
+===============
+
+From the top's sign-off report (clocks)::
+
+  port_skew/func/SS/core_clk | 0.020959 ns (at most 0.048485), u_egress_merge.egr_data[94]$_DFF_P_/CLK at 0.809, mean 0.7881; 0 of 382 port registers over
+  slew/func/TT | 52.477 ps (at most 60), u_egress_merge.egr_data[94]$_DFF_P_/CLK; 0 of 4782 pins over
+
+From the ECO measures of the top::
+
+  changed instances    6.55% (2336 of 35681: added 134, removed 0, resized 96, moved 2106; swaps 4325) PASS
+
+From flat timing of the ECO netlists::
+
+  PASS func  SS setup      5.6 ps TNS       0.0 ps (0 failing)  hold     22.6 ps TNS       0.0 ps (0 failing)  top and channel SPEF
+  PASS shift FF setup    842.5 ps TNS       0.0 ps (0 failing)  hold      4.5 ps TNS       0.0 ps (0 failing)  top and channel SPEF
+
+The pictures doc/pictures/msec_channel_routed.png, msec_top_routed.png and
+msec_top_eco_routed.png are of this run's databases, drawn by
+flow/picture_boxes.tcl and flow/picture.py (the commands of ``make
+pictures``, ``make pictures-top`` and ``make pictures-top-eco``). Not run:
+``make release``.
+

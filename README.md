@@ -27,14 +27,14 @@ not made yet.
 
 ![routed channel](doc/pictures/msec_channel_routed.png)
 
-The routed channel (214 x 143 um, run 26, 042c3fd), one colour a unit, SRAMs in
+The routed channel (214 x 143 um, run 28, c76f477), one colour a unit, SRAMs in
 grey; the signal pins are on the bottom edge, which faces the spine.
 
 ![routed top](doc/pictures/msec_top_routed.png)
 
-The routed top (890 x 335 um, run 26, 042c3fd): the eight channels in grey,
+The routed top (890 x 335 um, run 28, c76f477): the eight channels in grey,
 the spine between them. Both pictures are made by `make pictures` and
-`make pictures-top` (flow/picture.py). The top's ECO (run 27, 78815b5)
+`make pictures-top` (flow/picture.py). The top's ECO (run 28, c76f477)
 looks the same at this size: doc/pictures/msec_top_eco_routed.png, made by
 `make pictures-top-eco`.
 
